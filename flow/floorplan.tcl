@@ -79,6 +79,54 @@ set link_x [expr {$centre_x - $link_width / 2.0}]
 place_macro -macro_name [[lindex $links 0] getName] -location [list $link_x [expr {$row_y + $link_height}]] -orientation R0
 place_macro -macro_name [[lindex $links 1] getName] -location [list $link_x $row_y] -orientation MY
 
+# macro pins on the routing tracks
+# the memories' signal pins are 0.024 um squares on M4, which carries the rectangle-only rule like M5,
+# so a pin whose centre is off the M5 track can only be reached with a jog that breaks that rule;
+# each memory is moved west by less than one M5 pitch so that its pin centres lie on M5 and M4 tracks
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc track_pattern {layer axis} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  if {$axis eq "x"} {
+    if {[$grid getNumGridPatternsX] != 1} { error "$layer has [$grid getNumGridPatternsX] x track patterns, expected 1" }
+    return [$grid getGridPatternX 0]
+  }
+  if {[$grid getNumGridPatternsY] != 1} { error "$layer has [$grid getNumGridPatternsY] y track patterns, expected 1" }
+  return [$grid getGridPatternY 0]
+}
+lassign [track_pattern M5 x] m5_origin m5_count m5_step
+lassign [track_pattern M4 y] m4_origin m4_count m4_step
+proc off_track {value origin step} {
+  expr {($value - $origin) % $step}
+}
+proc pin_centres {inst} {
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} { continue }
+    set box [$iterm getBBox]
+    lappend centres [list [$iterm getMTerm] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $centres
+}
+foreach inst [concat $banks $links] {
+  lassign [lindex [pin_centres $inst] 0] mterm cx cy
+  set dx [off_track $cx $m5_origin $m5_step]
+  set dy [off_track $cy $m4_origin $m4_step]
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $dx}] [expr {$y - $dy}]
+  $inst setPlacementStatus $status
+}
+foreach inst [concat $banks $links] {
+  foreach pin [pin_centres $inst] {
+    lassign $pin mterm cx cy
+    if {[off_track $cx $m5_origin $m5_step] != 0 || [off_track $cy $m4_origin $m4_step] != 0} {
+      error "pin [$mterm getName] of [$inst getName] at ([expr {$cx / 1000.0}], [expr {$cy / 1000.0}]) is off the M5 or M4 track"
+    }
+  }
+}
+
 # macro legality
 set core [[ord::get_db_block] getCoreArea]
 set macro_boxes {}

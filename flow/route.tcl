@@ -42,8 +42,10 @@ check_placement -verbose
 save_stage fill
 
 # detailed route, on the layers that set_layers gives (M2 to M7)
+# the marker report is also written every fourth iteration, so a run that stalls shows where its markers lie
 detailed_route \
   -output_drc $flow_out/reports/route_drc.rpt \
+  -drc_report_iter_step 4 \
   -droute_end_iter 64 \
   -verbose 1
 save_stage route

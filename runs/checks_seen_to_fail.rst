@@ -46,3 +46,6 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - ``scripts/congestion_map.tcl``
      - run without the GUI (``openroad`` without ``-gui``)
      - ``congestion map FAIL: the GUI is not running, so no heat map can be read``, exit 1
+   * - macro pin track check in ``flow/floorplan.tcl``
+     - the floorplan of commit 9950a21, with the move onto the tracks left out
+     - ``pin rd_out[0] of u_shared_buffer.g_bank\[0\].u_bank.u_ram at (50.648, 34.572) is off the M5 or M4 track``, exit 1
