@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # the ECO's detailed routing runs on eight threads, pinned so that a run repeats
 set_thread_count 8
 read_design route
+source [file join [file dirname [info script]] route_layers.tcl]
 set ::clock_tree_built 1
 read_constraints
 

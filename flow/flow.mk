@@ -88,19 +88,19 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/sums/cts
 	CORNERS="$(CORNERS_ALL)" $(OPENROAD) flow/cts.tcl > $(FLOW_DIR)/logs/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/cts.log; exit 1)
 	grep -E "^(worst slack|tns)" -A2 $(FLOW_DIR)/logs/cts.log | tail -12
 
-$(FLOW_DIR)/sums/global_route: flow/global_route.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/cts.odb FORCE
+$(FLOW_DIR)/sums/global_route: flow/global_route.tcl flow/setup.tcl flow/route_layers.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/cts.odb FORCE
 	$(input_sums)
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/sums/global_route
 	CORNERS="$(CORNERS_ALL)" $(OPENROAD) flow/global_route.tcl > $(FLOW_DIR)/logs/global_route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/global_route.log; exit 1)
 	grep -E "global route overflow|^worst slack|^tns" $(FLOW_DIR)/logs/global_route.log | tail -8
 
-$(FLOW_DIR)/sums/route: flow/route.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/global_route.odb FORCE
+$(FLOW_DIR)/sums/route: flow/route.tcl flow/setup.tcl flow/route_layers.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/global_route.odb FORCE
 	$(input_sums)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/sums/route
 	CORNERS="$(CORNERS_ALL)" $(OPENROAD) flow/route.tcl > $(FLOW_DIR)/logs/route.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/route.log; exit 1)
 	grep -E "Total number of violations" $(FLOW_DIR)/logs/route.log | tail -1
 
-$(FLOW_DIR)/sums/eco: flow/eco.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/route.odb FORCE
+$(FLOW_DIR)/sums/eco: flow/eco.tcl flow/setup.tcl flow/route_layers.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/route.odb FORCE
 	$(input_sums)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/sums/eco
 	CORNERS="$(CORNERS_ALL)" $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/eco.log; exit 1)

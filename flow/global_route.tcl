@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_design cts
+source [file join [file dirname [info script]] route_layers.tcl]
 set ::clock_tree_built 1
 read_constraints
 
