@@ -106,7 +106,10 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/sums/eco
 	CORNERS="$(CORNERS_ALL)" $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/eco.log; exit 1)
 	grep -E "^ECO:|Total number of violations|^worst slack|^tns" $(FLOW_DIR)/logs/eco.log | tail -12
 
-$(FLOW_DIR)/sums/final: flow/final.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/eco.odb FORCE
+# the final views come from the ECO's database, or from the routed one with FINAL_FROM=route
+FINAL_FROM ?= eco
+export FINAL_FROM
+$(FLOW_DIR)/sums/final: flow/final.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/$(FINAL_FROM).odb FORCE
 	$(input_sums)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/sums/final
 	CORNERS="$(CORNERS_ALL)" $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/final.log; exit 1)
