@@ -42,12 +42,32 @@ check_placement -verbose
 
 save_stage fill
 
-# detailed route, on the layers that set_layers gives (M2 to M7)
+# clock trunk rule
+# the tree's trunk rule doubles the minimum width, but each routing layer's width table goes from the minimum
+# straight to five times it (M2 and M3: 0.018, 0.090; M4 and M5: 0.024, 0.120; M6 and M7: 0.032, 0.160 um),
+# so junctions on the trunk wires break the rectangle-only rule: 80 of the 82 markers that run 08's first detailed
+# routing reported after its eighth iteration were on the seven trunk nets. The trunk keeps double spacing at the
+# minimum width.
+create_ndr -name clock_trunk_spacing -spacing {*2}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    assign_ndr -ndr clock_trunk_spacing -net [$net getName]
+    incr trunk_nets
+  }
+}
+if {$trunk_nets == 0} {
+  error "no net carries the clock tree's trunk rule"
+}
+puts "clock trunk nets moved to double spacing at the minimum width: $trunk_nets"
+
+# detailed route, on the layers that flow/route_layers.tcl gives (M2 to M7, clock nets M4 to M7)
 # the marker report is also written every fourth iteration, so a run that stalls shows where its markers lie
 detailed_route \
   -output_drc $flow_out/reports/route_drc.rpt \
   -drc_report_iter_step 4 \
-  -droute_end_iter 64 \
+  -droute_end_iter 32 \
   -verbose 1
 save_stage route
 write_verilog $flow_out/route.v
