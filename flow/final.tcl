@@ -4,14 +4,40 @@ set from eco
 if {[info exists ::env(FINAL_FROM)]} {
   set from $::env(FINAL_FROM)
 }
-read_design $from
+
+# two steps, each its own session: the first gives the top-level bus bits their plain names and saves the final
+# database; the second reads that database again, so that the timer sees the bus ports, and writes the views
+if {[info exists ::env(FINAL_STEP)] && $::env(FINAL_STEP) eq "ports"} {
+  read_design $from
+  # synthesis writes each bit of a bus port as a scalar port with escaped brackets (pkt_in_data\[0\]), and the
+  # database kept those names, so a netlist written from it had no bus ports: the sign-off command's power and
+  # IR checks of run 08 stopped on the missing ports pkt_in_data and nine others. Each such port and its net take
+  # the plain bit name (pkt_in_data[0]), which a netlist reader groups into a bus.
+  set renamed 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(.+)\\\[([0-9]+)\\\]$} $name -> base index]} {
+      set plain "$base\[$index\]"
+      set net [$bterm getNet]
+      if {[$net getName] eq $name} {
+        $net rename $plain
+      }
+      $bterm rename $plain
+      incr renamed
+    }
+  }
+  puts "ports renamed to plain bus bits: $renamed"
+  global_connect
+  save_stage final
+  exit
+}
+
+read_design final
 set ::clock_tree_built 1
 read_constraints
 
 # hand-off views
-# the database and the DEF are written ahead of extraction, which drops the router's patches
-global_connect
-save_stage final
+# the DEF is written ahead of extraction, which drops the router's patches
 write_def $flow_out/final.def
 write_verilog $flow_out/final.v
 write_sdc $flow_out/final.sdc

@@ -112,6 +112,7 @@ export FINAL_FROM
 $(FLOW_DIR)/sums/final: flow/final.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/$(FINAL_FROM).odb FORCE
 	$(input_sums)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/sums/final
+	FINAL_STEP=ports $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/logs/final_ports.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/final_ports.log; exit 1)
 	CORNERS="$(CORNERS_ALL)" $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/final.log; exit 1)
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 

@@ -3,6 +3,7 @@
 import argparse
 import glob
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -11,6 +12,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1400)
+parser.add_argument("--show", default="",
+                    help="a regular expression: only layers whose name in the kit's layer properties matches it are drawn "
+                         "(for a GDS, for example 'M[2-7] drawing' for the routing)")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -32,6 +36,17 @@ index = view.load_layout(args.def_file, options, True)
 view.max_hier()
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.add_missing_layers()
+if args.show:
+    pattern = re.compile(args.show)
+    shown = 0
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current()
+        props.visible = bool(pattern.search(props.name or ""))
+        shown += props.visible
+        layer.next()
+    if shown == 0:
+        raise SystemExit(f"layout picture FAIL: no layer name matches {args.show!r}")
 view.zoom_fit()
 box = view.cellview(index).layout().top_cell().dbbox()
 height = int(args.width * box.height() / max(box.width(), 1e-9))
