@@ -78,3 +78,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 31 to 95 router markers, not converging
      - not read
+   * - `08 <r08_first_routed_block.rst>`_
+     - c7208f3
+     - detailed routing and GDS; ECO stopped; complete sign-off run
+     - -19.1
+     - -70.6
+     - -28.3
+     - 0
+     - 1 router marker (M4 spacing between the stacked link memories)
+     - not read
