@@ -79,3 +79,24 @@ The final database of this run (``build/flow/final.def``, from the routed databa
    :width: 640
 
 The routing layers M2 to M7 of this run's ``final.gds`` (``scripts/layout_png.py --show 'M[2-7] drawing'``). At this scale the signal wiring merges into one tone; the power straps on M5 to M7 show as the regular grid.
+
+Sign-off run
+------------
+
+``signoff run signoff/sar_slice.toml -D flow=build/flow_final -j 4 --record`` ran on this run's final database and GDS (the routed database with the renamed ports), in both modes at SS, TT and FF, in 42 minutes. Its figures are in ``runs/signoff.csv``. The verdict was SIGNOFF FAIL, and every failure under the old pending list was a row under which nothing failed any more: gatesim, equiv, structure, crossings, placement, macros, grid, antenna, power, lvs, corners, parasitics, sdc, constrained, exceptions and record now pass, and their rows are removed. What stays open, with the figures the command printed:
+
+- slack, worst path per mode and corner:
+
+  - func setup: SS -19.1 ps, ``u_reassembler.header_context`` register 5 to ``u_reassembler.cell_snapshot`` register 45, 17 endpoints, -70.6 ps in all; TT and FF met.
+  - func hold: FF -28.3 ps, ``u_shared_buffer.u_read_return.bank_out`` register 365 to the scan input of ``rx_admission_drops`` register 28, 325 endpoints; TT -9.4 ps, 30 endpoints; SS met.
+  - shift setup: SS -2.44 ns, TT -2.38 ns, FF -2.34 ns, ``core_rst_n`` to ``u_core_reset_sync.meta``. The reset pins' 900 ps bound counted from shift mode's 3000 ps input delay; ``constraints/shift.sdc`` now sets 3520 ps, after this run.
+  - shift hold: as func hold, the same scan links.
+
+- electrical: 60 pins over the 320 ps slew limit at SS (worst 360.8 ps in the read-return chain), 8 at TT, 5 at FF; 13 ports meet logic without a buffer (``cell_out_ready``, both resets, scan pins).
+- clocks: cell_clk port-register skew 58.5 to 60.1 ps against 50 ps (``u_cell_port.u_rx_fifo.drop_count`` register 3); clock-pin slew at TT up to 190.1 ps against 60 ps on 246 of 20,408 pins.
+- ir: 5.88% on VDD at (304.3, 27.8) um and 4.74% on VSS at (46.8, 33.5) um against 3%. Power was 120.86 mW.
+- drc: 274 markers of V1.S.3, the corner-to-corner spacing of V1 cuts without an M2 end cap.
+- routing: the one M4 spacing marker between the stacked link memories.
+- rtl: the final netlist was not shown equal to the RTL on 6 outputs, 1,516 register next states and 1,132 memory inputs, while equiv and gatesim passed; not yet traced.
+
+Project checks on the final database: ``make scan-shift`` passes on ``final.v`` (12 chains, 20,344 flops). ``make check-clock CLOCK_STAGE=final`` fails: core_clk skew 157.3 ps at SS and 133.5 ps at FF, insertion 266.0 to 423.3 ps at SS against 350 ps, cell_clk 78.3 ps at SS and 80.0 ps at FF. A first sign-off run on the routed database before the ports were renamed (``build/signoff/route``) gave the same timing, and stopped power, IR and gatesim on the missing bus ports.

@@ -1,0 +1,42 @@
+name,figure,value
+sar_slice,bench_admission_drops,50
+sar_slice,bench_beats_taken_after_stray,4
+sar_slice,bench_beats_taken_while_held,4
+sar_slice,bench_cells_after_short_reset,35
+sar_slice,bench_cells_out,4466
+sar_slice,bench_closing_cells,1
+sar_slice,bench_cycles,19696
+sar_slice,bench_discarded_whole,7
+sar_slice,bench_errors,0
+sar_slice,bench_no_slot_drops,9
+sar_slice,bench_packets_delivered,146
+sar_slice,bench_packets_sent,18
+sar_slice,bench_packets_skipped,2
+sar_slice,bench_rx_free_wait_cycles,22
+sar_slice,bench_rx_free_with_chains,16
+sar_slice,bench_rx_rate,0.9999
+sar_slice,bench_rx_vector_beats,211
+sar_slice,bench_rx_vector_packets,9
+sar_slice,bench_timeout_first_late,7
+sar_slice,bench_timeout_race_late,82
+sar_slice,bench_timeout_race_mixed_rounds,7
+sar_slice,bench_timeout_race_packets,224
+sar_slice,bench_tx_free_held,192
+sar_slice,bench_tx_rate,1
+sar_slice,bench_tx_vector_cells,205
+sar_slice,bench_tx_vector_packets,11
+sar_slice,bench_window_cycles,15001
+sar_slice,bench_xoff_busy,1
+sar_slice,cell_area_um2,15354.6
+sar_slice,core_area_um2,45771.1
+sar_slice,die_area_um2,46818
+sar_slice,excepted_endpoints,1346
+sar_slice,exceptions,7
+sar_slice,hold_slack_ns,-0.028345
+sar_slice,max_delays_ns,0.9
+sar_slice,period_ns,0.943
+sar_slice,power_mw,120.864
+sar_slice,setup_slack_ns,-2.44036
+sar_slice,synth_cells,70038
+sar_slice,timed_endpoints,84598
+sar_slice,wire_length_um,851433
