@@ -49,3 +49,6 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - macro pin track check in ``flow/floorplan.tcl``
      - the floorplan of commit 9950a21, with the move onto the tracks left out
      - ``pin rd_out[0] of u_shared_buffer.g_bank\[0\].u_bank.u_ram at (50.648, 34.572) is off the M5 or M4 track``, exit 1
+   * - link memory stacking in ``scripts/check_floorplan.tcl``
+     - run 08's placed database, with the stacking test still asking for equal x
+     - ``MISS link memories are not stacked`` (the track snap moves the two by 16 nm apart), exit 1; the test now allows less than one M5 pitch

@@ -89,7 +89,7 @@ Sign-off run
 
   - func setup: SS -19.1 ps, ``u_reassembler.header_context`` register 5 to ``u_reassembler.cell_snapshot`` register 45, 17 endpoints, -70.6 ps in all; TT and FF met.
   - func hold: FF -28.3 ps, ``u_shared_buffer.u_read_return.bank_out`` register 365 to the scan input of ``rx_admission_drops`` register 28, 325 endpoints; TT -9.4 ps, 30 endpoints; SS met.
-  - shift setup: SS -2.44 ns, TT -2.38 ns, FF -2.34 ns, ``core_rst_n`` to ``u_core_reset_sync.meta``. The reset pins' 900 ps bound counted from shift mode's 3000 ps input delay; ``constraints/shift.sdc`` now sets 3520 ps, after this run.
+  - shift setup: SS -2.44 ns, TT -2.38 ns, FF -2.34 ns, ``core_rst_n`` to ``u_core_reset_sync.meta``. The reset pins' 900 ps bound counts from shift mode's 3000 ps input delay. A bound of 3520 ps in shift mode was tried after this run; the sdc check of the CI run refused it, since the specification's limits cap set_max_delay at 0.9 ns, and it was taken back. The miss stays open: shift mode's reset input delay has to fit within the bound.
   - shift hold: as func hold, the same scan links.
 
 - electrical: 60 pins over the 320 ps slew limit at SS (worst 360.8 ps in the read-return chain), 8 at TT, 5 at FF; 13 ports meet logic without a buffer (``cell_out_ready``, both resets, scan pins).

@@ -108,7 +108,9 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7} || [llength $links]
       miss "link memory [$inst getName] is outside the centre column"
     }
   }
-  if {[lindex $link_x 0] != [lindex $link_x 1]} {
+  # the floorplan moves each memory west by less than one M5 pitch (48 nm) onto the track grid, and the mirrored one
+  # moves by a different amount, so stacked means within one pitch
+  if {abs([lindex $link_x 0] - [lindex $link_x 1]) >= 0.048 * $units} {
     miss "link memories are not stacked"
   }
 }
