@@ -58,7 +58,7 @@ and ended with one marker, a metal spacing on M4 at (148.816 to 148.824, 76.512 
 ECO
 ---
 
-The ECO stage (``flow/eco.tcl``) started on the routed database. On extracted parasitics it read setup -19.12 ps, hold -28.34 ps and setup TNS -47.87 ps. Its repair brought setup to +0.41 ps (6 cells resized) and hold to +5.0 ps within its margin (274 hold buffers). It then removed the wires of 1,088 of the 2,340 nets on the 1,322 changed cells. Its detailed routing was stopped in its first iteration: its memory, added to the sign-off run's, left under 7 GB free. No ECO database exists, so the final views below come from the routed database (``make final FINAL_FROM=route``).
+The ECO stage (``flow/eco.tcl``) started on the routed database. On extracted parasitics it read setup -19.12 ps, hold -28.34 ps and setup TNS -47.87 ps. Its repair brought setup to +0.41 ps (6 cells resized) and hold to +5.0 ps within its margin (274 hold buffers). It then removed the wires of 1,088 of the 2,340 nets on the 1,322 changed cells. Its detailed routing was stopped in its first iteration: its memory, added to the sign-off run's, left under 7 GB free. A second ECO run, started after the sign-off run, was taken by the kernel for memory while the sign-off run's layout checks ran. A third ran alone: its detailed routing reported 4,087,774 markers at the end of its first iteration, with "pin not visited" errors on nets whose guides no longer reached their pins (among them ``cell_clk`` leaf nets), and then stopped on a broken ``cell_clk`` net with a segmentation fault. First diagnosis, not yet checked: the legalisation after ``remove_fillers`` moves cells, and nets that it touches keep guides that the incremental global route did not renew. No ECO database exists, so the final views below come from the routed database (``make final FINAL_FROM=route``).
 
 Final views and sign-off
 ------------------------
