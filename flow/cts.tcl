@@ -17,6 +17,9 @@ foreach cell [concat $tree_buffers $root_buffer $gate_master] {
   }
 }
 
+# the cell port's port registers on a branch of their own (see cell_port_branch)
+cell_port_branch BUFx12f_ASAP7_75t_SL
+
 # scan enable tree
 # scan_en is held by case analysis, so the placement repair left its 20,000 loads on the port's own net, which stalls
 # the global router and breaks the slew limit. The case analysis is lifted for one repair to buffer it.
@@ -49,10 +52,15 @@ foreach inst [$block getInsts] {
 }
 
 # register tree
+# leaf clusters of at most 10 pins within 30 um: with the builder's own choice (10 pins, 50 um) run 09's gated leaves
+# reached 60 to 160 ps of clock-pin slew at TT on routed wires, against the limit of 60 ps
+set leaf_span 30
 clock_tree_synthesis \
   -root_buf $root_buffer \
   -buf_list $tree_buffers \
   -sink_clustering_enable \
+  -sink_clustering_size 10 \
+  -sink_clustering_max_diameter $leaf_span \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -65,6 +73,12 @@ estimate_parasitics -placement
 # ahead of every free register and left whole gate groups 50 ps late. The delay buffers are removed and the branches are
 # balanced below against measured arrivals instead.
 puts "delay buffers removed [remove_delay_buffers $block]"
+
+puts "clock gate root buffers removed [remove_gate_root_buffers $block]"
+
+# leaf nets kept short for the clock-pin slew limit (60 ps at TT), and no sink left on a long net of the upper tree
+split_wide_leaves $leaf_span 8
+sinks_off_long_nets 30
 
 # memory clock buffers
 # each memory gets a buffer of its own beside its clock pin, so the heavy pin does not slow the tree net that it joins
@@ -143,7 +157,7 @@ report_clock_skew
 # clock buffers held in place
 # the legalisation after setup repair would otherwise move buffers of a balanced tree
 foreach inst [$block getInsts] {
-  if {[is_clock_buffer $inst] && [regexp {^(clkbuf|clkload|memory_clock)} [$inst getName]]} {
+  if {[is_clock_buffer $inst] && [regexp {^(clkbuf|clkload|clksplit|memory_clock|cell_port_clock)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

@@ -124,6 +124,11 @@ proc tree_branches {root min_level} {
         if {$output eq "NULL"} {
           continue
         }
+        # the cell port's branch is balanced as one, so that its registers stay together
+        if {[$inst getName] eq "cell_port_clock"} {
+          lappend branches [list $inst [$inst findITerm A] $output]
+          continue
+        }
         set leaf 1
         foreach load [loads $output] {
           set load_inst [$load getInst]
@@ -230,3 +235,282 @@ proc report_sink_spread {root} {
     [lindex $values [expr {$count / 20}]] [lindex $values [expr {$count / 2}]] [lindex $values [expr {$count * 19 / 20}]] [lindex $values end]]
 }
 
+
+# registers of the cell port on port paths: the ends of paths from its input pins and the starts of paths to its
+# output pins, through any logic. The sign-off clock check holds these within 50 ps of the clock's mean arrival.
+proc cell_port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set visited [dict create]
+  set pending {}
+  # forward from the input pins, backward from the output pins, through logic up to the registers
+  foreach bterm [$block getBTerms] {
+    if {![string match cell_* [$bterm getName]] || [$bterm getName] eq "cell_clk" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+  }
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net direction
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited $direction,[$net getName]]} {
+      continue
+    }
+    dict set visited $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {($direction eq "forward") == [$iterm isOutputSignal]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL" && ![is_clock_gate $inst]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} {
+          continue
+        }
+        if {($direction eq "forward" && [$other isOutputSignal]) || ($direction eq "backward" && [$other isInputSignal])} {
+          lappend pending [list [$other getNet] $direction]
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# the cell port's port registers on a branch of their own, so that the tree builder gives them one compact tree at the
+# east edge. In run 09 the register tree's root stood at x = 200 um, pulled west by the receive drop counters, and 24
+# port registers at the edge hung on a 55 um branch that routed 90 ps late against the clock's mean.
+# A port register that placement pulled away from the edge (the xoff samples, towards their core-side synchroniser)
+# goes back beside its pin first; its crossing to the core domain is bounded by the 900 ps crossing limit.
+proc cell_port_branch {master_name} {
+  set block [ord::get_db_block]
+  set clock_net [$block findNet cell_clk]
+  set registers {}
+  foreach inst [cell_port_registers] {
+    if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no cell port registers found on cell_clk"
+  }
+  set xs [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 0}]]
+  set median_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set moved 0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    if {$median_x - $x > 40000} {
+      $inst setLocation $median_x $y
+      incr moved
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $registers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] cell_port_clock]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block cell_port_clock_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $clock_net
+  foreach inst $registers {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+  }
+  global_connect
+  puts "cell port registers on their own branch: $count, moved to the edge: $moved"
+}
+
+# leaves split where their sinks spread wide
+# a leaf net of 10 to 17 clock pins over 40 to 75 um of half perimeter reached 60 to 160 ps of clock-pin slew at TT in
+# run 09 (limit 60 ps); each such leaf is cut along its long side into parts of at most 'span' um, each part driven by
+# a buffer of the leaf's own kind from the same parent net, so that every sink keeps its depth in the tree
+proc split_wide_leaves {span move} {
+  set block [ord::get_db_block]
+  set span_dbu [expr {$span * 1000}]
+  set added 0
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst] || ![regexp {^(clkbuf|cell_port_clock)} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks [loads $output]
+    set leaf 1
+    foreach iterm $sinks {
+      set load [$iterm getInst]
+      if {[is_clock_buffer $load] || [is_clock_gate $load] || [[$load getMaster] getType] eq "BLOCK"} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || [llength $sinks] < 4} {
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span_dbu} {
+      # a leaf driver that stands away from its sinks (42 um for one read-return leaf of run 09) moves to their centre
+      set cx [expr {round(double([::tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+      set cy [expr {round(double([::tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      lassign [$inst getLocation] dx dy
+      if {abs($dx - $cx) + abs($dy - $cy) > $move * 1000} {
+        $inst setLocation $cx $cy
+        incr ::clock_leaves_moved
+      }
+      continue
+    }
+    set parts [expr {min(4, int(ceil(double($width + $height) / $span_dbu)))}]
+    set parts [expr {min($parts, [llength $points] / 2)}]
+    # the parent net takes at most 10 loads, since a split on a full parent made its other leaves late
+    # (a read-return parent with 20 loads put its sinks 30 ps behind the rest of the tree)
+    set input_net [[$inst findITerm A] getNet]
+    set parts [expr {min($parts, 1 + max(0, 10 - [llength [loads $input_net]]))}]
+    if {$parts < 2} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set count [llength $points]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lrange $points [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+      set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]]] / [llength $group])}]
+      set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]]] / [llength $group])}]
+      if {$part == 0} {
+        $inst setLocation $cx $cy
+        continue
+      }
+      set name clksplit_$::clock_split_index
+      incr ::clock_split_index
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $input_net
+      foreach p $group {
+        set iterm [lindex $p 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr added
+    }
+    incr split
+  }
+  global_connect
+  puts "wide leaves split: $split, buffers added: $added, leaf drivers moved to their sinks: $::clock_leaves_moved"
+}
+set ::clock_split_index 0
+set ::clock_leaves_moved 0
+
+# sinks that the builder left on a long net of the upper tree
+# in run 09 a receive drop register hung on an 86 um net between levels and saw 160 ps of clock-pin slew at TT;
+# such a sink moves to the nearest leaf below the same net, one buffer deeper, as its neighbours are
+proc sinks_off_long_nets {span} {
+  set block [ord::get_db_block]
+  set span_dbu [expr {$span * 1000}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst] || ![regexp {^(clkbuf|cell_port_clock)} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaves {}
+    set sinks {}
+    foreach iterm [loads $output] {
+      set load [$iterm getInst]
+      if {[is_clock_buffer $load]} {
+        set below [[$load findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend leaves [list $load $below]
+        }
+      } elseif {![is_clock_gate $load] && [[$load getMaster] getType] ne "BLOCK" && ![string match clkload* [$load getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $leaves] == 0 || [llength $sinks] == 0} {
+      continue
+    }
+    set box [$output getTermBBox]
+    if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] <= $span_dbu} {
+      continue
+    }
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 1e30
+      foreach entry $leaves {
+        lassign $entry load below
+        lassign [$load getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $below
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "sinks moved off long tree nets: $moved"
+}
+
+# the builder's single root buffer under each clock gate removed
+# it drives only the gate's next level, and its 30 to 40 ps made the balancer clock the gate that much earlier: in run 09
+# the context gates were clocked at 172 ps against enables launched at 355 ps, and their enables missed setup by 79 ps.
+# Without it the gate drives the next level itself and the balancer hangs the gate that much later in the tree.
+proc remove_gate_root_buffers {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set gate_loads [loads $gated]
+    if {[llength $gate_loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $gate_loads 0] getInst]
+    if {![is_clock_buffer $buffer] || ![string match clkbuf_0_* [$buffer getName]]} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [loads $output]] > 8} {
+      continue
+    }
+    foreach iterm [loads $output] {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}

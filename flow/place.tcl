@@ -31,8 +31,9 @@ read_constraints
 # port buffers
 # every switching port gets a buffer or inverter of its own, so that the chip sees one known load and drive at each pin;
 # synthesis buffers most ports, and the scan stitching and the resets leave the rest. The port's own net is held so that
-# no repair removes the buffer or puts logic in front of it. A port register needs no buffer, and its net stays free
-# for hold buffers.
+# no repair removes the buffer or puts logic in front of it. A port register gets one too: in run 09 the two reset pins
+# and a scan input that met a register directly were flagged by the sign-off port check, and hold buffers now go on the
+# net behind the port buffer.
 set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set buffered 0
@@ -45,9 +46,6 @@ foreach bterm [$block getBTerms] {
   set master ""
   if {[llength $iterms] == 1} {
     set master [[[lindex $iterms 0] getInst] getMaster]
-  }
-  if {$master ne "" && [regexp {^(SDFH|DFFHQN)} [$master getName]]} {
-    continue
   }
   if {$master ne "" && [regexp {^(BUF|INV)} [$master getName]]} {
     $net setDoNotTouch 1
