@@ -20,6 +20,6 @@ run make xprop THREADS="$threads"
 run python3 -m pytest -q model/tests
 run bash tests/unit/run.sh
 run make model
-run signoff run signoff/sar_slice.toml -j "$threads"
+run signoff run signoff/sar_slice.toml -j "${SIGNOFF_JOBS:-6}"
 
 exit "$status"
