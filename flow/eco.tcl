@@ -83,9 +83,11 @@ proc cell_changed {inst} {
 set repair_start [clock seconds]
 remove_fillers
 global_route -start_incremental
+# the margins cover the step that routing every net again makes: on run 09 a round with margins of 0 and 5 ps reached
+# setup -6.4 ps and hold -8.5 ps after the reroute
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 5
 report_time "timing repair" $repair_start
 
 # legalisation of new and resized cells only
