@@ -96,3 +96,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0 router markers
      - 25,009 (55%)
+   * - `09, ECO <r09_closure_pass.rst#eco-on-run-09-s-routed-database>`_
+     - dec8ec7
+     - one ECO round on run 09's routed database, every net routed again; complete sign-off run
+     - -6.3
+     - -16.4
+     - -8.5
+     - 0
+     - 0 router markers
+     - 25,009 (55%) placed; 89,139 cells final

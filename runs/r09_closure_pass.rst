@@ -165,3 +165,44 @@ Pictures: ``r09_clock_upper.png`` and ``r09_clock_tree.png`` (the clock trees ov
 ``make views VIEWS_ONLY=1 FLOW_DIR=build/r09`` wrote the eleven hand-off files from run 09's final database in 6.5 minutes; they carry run 09's misses and were not read back by a check here. Not run in run 09: the ECO stage (about 80 minutes, with no room before the sign-off run) and the Murphi models.
 
 What comes next, each from this run's reports: keep the cell port's port registers on leaves of their own and shorten cell_clk's branch that runs west to about x = 200 um (seen in the picture); put a slew limit on gated leaves; run the ECO stage, twice if one round does not hold, on run 09's routed database; and repair hold at global route with a margin that covers the step to the routed tree.
+
+ECO on run 09's routed database
+-------------------------------
+
+The ECO stage ran afterwards on run 09's routed database (``flow/eco.tcl`` of commit dec8ec7, in ``build/r09e``, with the margins of that commit: setup 0 ps, hold 5 ps). Repair on the extracted parasitics of the routed wires added 119 buffers on 154 slew violations, resized 45 cells for setup (19 up, 26 by threshold) and added 1,729 hold buffers for 902 endpoints; 1,872 cells were new or changed and 3,740 nets touched, 11 of them clock nets (leaf nets whose registers were resized). The wires of all 84,923 signal nets were removed and routed again along the kept guides. Detailed routing took 75.5 minutes at 8 threads with a 42.4 GB peak, the whole stage 81.3 minutes, and went iteration by iteration::
+
+    38581 6376 4421 215 12 1 1 0
+
+On the stage's own extraction after routing, setup is -6.35 ps (TNS -16.4 ps) and hold -8.49 ps. The final views (FINAL_FROM=eco, 89,139 standard cells, 5.1% SLVT) went through a complete sign-off run (``signoff run signoff/sar_slice.toml -D flow=build/r09e --out build/signoff/r09e -j 6``, 35.0 minutes)::
+
+    SIGNOFF FAIL sar_slice (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - check
+     - run 09, from the routing stage
+     - run 09 after one ECO round
+   * - slack, func SS setup
+     - -78.8 ps (119 endpoints)
+     - -6.3 ps (4 endpoints, ``cfg_timeout[0]`` to a context gate's enable)
+   * - slack, hold
+     - -59.4 ps at FF (475), -28.0 at TT (8), -6.6 at SS (1)
+     - -8.5 ps at FF (10 endpoints, read-return ``bank_out`` to ``rxr_rdata``); TT +9.8 ps, SS +16.9 ps
+   * - electrical
+     - 75 slew pins at SS (worst 364.4 ps), 4 at TT, 15 at FF; 3 ports without a buffer
+     - 23 slew pins at SS (worst 358.9 ps on bank write data), 2 at TT; 3 ports without a buffer
+   * - clocks
+     - cell_clk port skew 89.3 to 91.5 ps, clock-pin slew 159.9 ps at TT on 251 pins
+     - cell_clk port skew 85.3 to 87.4 ps, clock-pin slew 159.0 ps at TT on 228 pins
+   * - power (workload, TT)
+     - 121.34 mW
+     - 121.45 mW
+   * - record
+     - not run
+     - fails: setup and hold moved by more than 2% of the period from ``runs/signoff.csv``
+
+rtl, lvs, drc, routing, ir (1.56%), equiv, gatesim, mutants and the rest pass as in run 09. The project's own checks on this final database: the cell list check passes (89,139 cells, 5.1% SLVT), the scan shift simulation passes through all 12 chains, and the clock check fails at SS (core_clk skew 173.6 ps, insertion 433.8 ps; cell_clk 107.9 ps) and at FF (155.9 and 105.3 ps), since the ECO leaves the tree as it was.
+
+The reroute moved slack by about 13 ps against the repair's aim (setup from 0 to -6.4 ps, hold from +5 to -8.5 ps) and the slew of the banks' write data by up to 25%, so the ECO's margins now cover that step (setup 10 ps, hold 15 ps, from commit 7025e78). ``signoff run signoff/sar_slice.toml --only slack,power,routing,size,placement --record -D flow=build/r09e`` (19 minutes) then wrote this database's figures into ``runs/signoff.csv`` (setup -0.006346 ns, hold -0.008495 ns, power 121.451 mW, wire 862,965 um, cell area 14,630.5 um2). This is the best routed database so far for slack and slew; the clock classes are unchanged by an ECO and are taken up at the clock stage in run 10.
