@@ -27,6 +27,7 @@ $(BUILD)/reassembly_messages.c: DEADLOCK := stuck
 $(BUILD)/pipeline_%.c: DEADLOCK := off
 
 $(BUILD)/%.c: $(BUILD)/%.m
+	command -v $(RUMUR) >/dev/null || bash ../scripts/install_tools.sh rumur
 	$(RUMUR) --deadlock-detection $(DEADLOCK) --threads $(THREADS) $< --output $@
 
 $(BUILD)/%.exe: $(BUILD)/%.c
