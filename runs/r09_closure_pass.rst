@@ -203,6 +203,6 @@ On the stage's own extraction after routing, setup is -6.35 ps (TNS -16.4 ps) an
      - not run
      - fails: setup and hold moved by more than 2% of the period from ``runs/signoff.csv``
 
-rtl, lvs, drc, routing, ir (1.56%), equiv, gatesim, mutants and the rest pass as in run 09. The project's own checks on this final database: the cell list check passes (89,139 cells, 5.1% SLVT), the scan shift simulation passes through all 12 chains, and the clock check fails at SS (core_clk skew 173.6 ps, insertion 433.8 ps; cell_clk 107.9 ps) and at FF (155.9 and 105.3 ps), since the ECO leaves the tree as it was.
+rtl, lvs, drc, routing, ir (1.56%), equiv, gatesim, mutants and the rest pass as in run 09. The project's own checks on this final database: the cell list check passes (89,139 cells, 5.1% SLVT), the scan shift simulation ran but its result line was not read before the machine and its build folder were replaced, so no scan-shift result stands for this netlist, and the clock check fails at SS (core_clk skew 173.6 ps, insertion 433.8 ps; cell_clk 107.9 ps) and at FF (155.9 and 105.3 ps), since the ECO leaves the tree as it was.
 
 The reroute moved slack by about 13 ps against the repair's aim (setup from 0 to -6.4 ps, hold from +5 to -8.5 ps) and the slew of the banks' write data by up to 25%, so the ECO's margins now cover that step (setup 10 ps, hold 15 ps, from commit 7025e78). ``signoff run signoff/sar_slice.toml --only slack,power,routing,size,placement --record -D flow=build/r09e`` (19 minutes) then wrote this database's figures into ``runs/signoff.csv`` (setup -0.006346 ns, hold -0.008495 ns, power 121.451 mW, wire 862,965 um, cell area 14,630.5 um2). This is the best routed database so far for slack and slew; the clock classes are unchanged by an ECO and are taken up at the clock stage in run 10.
