@@ -1,7 +1,7 @@
 Critical paths
 ==============
 
-The worst setup and hold path of each mode and corner, from the sign-off command's timing reports of run 09 (routed database, final taken from the routing stage, extracted parasitics, 5% OCV). Run 09 is not signed off, so several of these paths miss. Clock arrivals are at the launching and capturing clock pins, measured from the clock port.
+The worst setup and hold path of each mode and corner, from the sign-off command's timing reports of run 10, the release run (final database after one ECO round, extracted parasitics, 5% OCV). Run 10 is not signed off, so several of these paths miss. Clock arrivals are at the launching and capturing clock pins, measured from the clock port; a port's delay is referred to the clock pin of one register near its clock's mean arrival (``-reference_pin``).
 
 Functional mode
 ---------------
@@ -17,36 +17,36 @@ Functional mode
      - where the time goes, and what limits it
    * - SS
      - setup
-     - ``u_reassembler.commit_crc_ok`` to the enable of ``u_reassembler.g_context[6].u_gate.u_icg``
-     - -78.8
-     - The launch flop is clocked at 355 ps and the clock gate at 172 ps (1,115 ps in the next cycle), so 183 ps of the period go to clock skew. The data path is a 770 ps decode of the commit into the context's gate enable (NOR2x1 164 ps, OR4x1 133 ps, clock-to-output 131 ps). Limit: clock skew, since the tree places context clock gates on a shallow branch.
+     - ``u_reassembler.scan_index[0]`` to the enable of ``u_reassembler.g_context[12].u_gate.u_icg``
+     - -23.7
+     - The launch flop is clocked at 286.2 ps and the clock gate at 173.6 ps (1,116.6 ps in the next cycle), so the 780.9 ps enable path gets 112.6 ps less than a period. The path runs through the context compare (two placement buffers with 22 and 20 loads, 124 ps), the bad-cell decode and the gate's enable NAND; its largest stages are OA21x2 86 ps and clock-to-output 80 ps. Limit: the gate's place high in the tree, since a gate is clocked earlier than its own registers by its subtree's delay.
    * - SS
      - hold
-     - ``u_shared_buffer.u_read_return.bank_out[945]`` to the scan input of ``pkt_out_data[54]_reg``
-     - -6.6
-     - A direct scan link between two clock leaves, launched at 266 ps and captured at 350 ps. Limit: clock skew between leaves.
+     - ``u_shared_buffer.u_read_return.bank_out[406]`` to the scan input of ``bank_out[19]``
+     - +9.1
+     - A scan link between two read-return leaves, launched at 312.1 ps and captured at 365.4 ps.
    * - TT
      - setup
      - ``pkt_out_ready`` to ``pkt_out_data[77]_reg``
-     - +149.7
-     - The packet output's ready input through the output register's hold-or-load select (OA21x2 92 ps, BUFx5 58 ps). Limit: port budget (380 ps input delay).
+     - +119.5
+     - The packet output's ready input through three hold buffers and the output register's hold-or-load select (OA21x2 92.7 ps, BUFx5 64.5 ps). The reference pin is clocked at 264.0 ps and the capture register at 235.6 ps. Limit: port budget (380 ps input delay) and the hold buffers on the port.
    * - TT
      - hold
-     - ``u_shared_buffer.u_tx_writer.entry_data[478]`` to the scan input of ``tx_free_count[0]``
-     - -28.0
-     - A scan link with two hold buffers, launched at 205 ps and captured at 359 ps. Limit: clock skew of 154 ps between the two leaves.
+     - ``u_shared_buffer.u_read_return.bank_out[57]`` to the scan input of ``bank_out[440]``
+     - +6.9
+     - A scan link into a register whose clock pin has a slow edge (87 ps slew at TT), launched at 227.2 ps and captured at 250.9 ps.
    * - FF
      - setup
      - ``pkt_out_ready`` to ``pkt_out_data[77]_reg``
-     - +223.1
+     - +196.4
      - As at TT. Limit: port budget.
    * - FF
      - hold
-     - ``u_shared_buffer.u_tx_writer.entry_data[478]`` to the scan input of ``tx_free_count[0]``
-     - -59.4
-     - As at TT, launched at 181 ps and captured at 330 ps. Limit: clock skew.
+     - ``u_shared_buffer.u_read_return.bank_out[936]`` to the scan input of ``u_packet_output.queue[0][57]``
+     - -2.2
+     - A scan link from the read return into the packet output, launched at 215.0 ps and captured at 242.9 ps. Limit: clock skew between the two leaves, 27.9 ps, against a direct link.
 
-Of the functional mode's 119 setup misses, the worst paths in the core_clk group of the report end on the reassembler's context clock gates (contexts 3, 6 and 7) and on bank 0's write data, where the capturing clock is early; the full list of the 119 was not read. A faster speed grade would fail first on the same gate enables, because the skew of the routed tree is larger than any logic stage on them.
+Of the functional mode's 69 setup misses at SS (TNS -824.7 ps), the worst end on the reassembler's context clock gates, the drop counters behind the same decode, and ``pkt_out_data`` behind ``pkt_out_ready``; the full list of the 69 was not read. A faster speed grade would fail first on the same gate enables.
 
 Scan shift mode
 ---------------
@@ -62,23 +62,23 @@ Scan shift mode
      - where the time goes, and what limits it
    * - SS
      - setup
-     - ``u_cell_port.u_tx_fifo.u_storage.entry[783]`` (core_clk) to ``cell_out_data[0]_reg`` (cell_clk)
-     - +261.3
-     - The TX FIFO read mux from a core-domain storage word into the cell port's output register, under the 900 ps crossing bound (BUFx2 95 ps, clock-to-output 65 ps). Limit: the crossing bound, not the 10 ns shift clock.
+     - ``u_cell_port.u_tx_fifo.u_storage.entry[2093]`` (core_clk) to ``cell_out_data[84]_reg`` (cell_clk)
+     - +257.1
+     - The TX FIFO read mux from a core-domain storage word into the cell port's output register, under the 900 ps crossing bound (BUFx2 95.6 ps, clock-to-output 69.8 ps). Limit: the crossing bound, not the 10 ns shift clock.
    * - TT
      - setup
      - the same crossing, to ``cell_out_data[3]_reg``
-     - +452.1
+     - +448.6
      - As at SS.
    * - FF
      - setup
      - the same crossing, to ``cell_out_data[5]_reg``
-     - +553.3
+     - +536.2
      - As at SS.
    * - SS, TT, FF
      - hold
      - the same scan links as in functional mode
-     - -6.6, -28.0, -59.4
+     - +9.1, +6.9, -2.2
      - Shift mode's hold is the functional mode's, since the same clock tree launches and captures every scan link. Limit: clock skew between leaves.
 
-In shift mode the scan links hold the only misses, and they close with the clock tree. A faster shift clock would fail first on the 900 ps crossing bound of the FIFO read paths, which do not depend on the shift period.
+In shift mode the scan links at FF hold the only misses. A faster shift clock would fail first on the 900 ps crossing bound of the FIFO read paths, which do not depend on the shift period.

@@ -105,3 +105,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0 router markers
      - 25,009 (55%) placed; 89,139 cells final
+   * - `10 <r10_release.rst>`_
+     - 7025e78
+     - release run: make signoff on a clean checkout, one ECO round, complete sign-off run and the release bars
+     - -23.7
+     - -824.7
+     - -2.2
+     - 0
+     - 0 router markers
+     - 26,461 (58.4%) final, 87,634 cells
