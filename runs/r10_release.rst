@@ -150,7 +150,7 @@ Reading the paths
 - Setup at SS, ``pkt_out_ready``: the input reaches ``pkt_out_data[77]_reg`` through three hold buffers (``hold16878``, ``hold12644``, ``hold16879``, 105 ps together) before the output register's hold-or-load select. The port's delay is referred to a register at the clock's mean arrival (326 ps at SS), while ``pkt_out_data[77]_reg`` is clocked at 286 ps, so hold repair at FF saw little room and setup at SS paid for it.
 - Hold at FF: 4 scan links out of the read-return's ``bank_out`` registers, by at most 2.2 ps.
 - Slew: 23 pins at SS, all but one on the AO21 write-data muxes in front of the banks: 18 in banks 4 to 7 (bits 69, 90, 91, 92 and 104) and 4 in banks 0 to 3 (an input of the NOR2 before bit 65's AO21); the last is a read-return OR4 input (``txr_chain[124]``). The ECO's slew repair (130 buffers) left the stage with 34 pins over its own margin, and routing again moved them.
-- Clock-pin slew at TT: 77 pins, 69 of them ``bank_out`` registers of the read return, under the bank gates' own clock trees (the worst, ``bank_out[432]``, on a level-4 BUFx12f of bank 4's gated clock with 11 loads). The cause at that net was not traced further in this run.
+- Clock-pin slew at TT: 77 pins, 69 of them ``bank_out`` registers of the read return, under the bank gates' own clock trees (the worst, ``bank_out[432]``, on a level-4 BUFx12f of bank 4's gated clock). Read afterwards on the final database at SS: that buffer stands at x = 166.1 um with a dummy balancing load (a BUFx8) beside it and drives ten ``bank_out`` registers at x = 187 to 188 um, and the registers' clock pins see 143.4 ps of slew. Ten flop clock pins 21 um away do not explain that slew, so the routed shape of that net is the next thing to read; it was not read in this run.
 
 Pictures
 --------
