@@ -83,7 +83,7 @@ For static IR drop the block is fed from the chip's bumps, which lie over it on 
 Hand-off views
 --------------
 
-``make views`` writes the views that chip integration takes from the block into ``build/flow/views``. The layout, netlist, parasitics, constraints and timing models all come from the final database, in which the final stage has given the top-level bus bits their plain names, so the netlist, the LEF and the timing models have the RTL's bus ports (``pkt_in_data[127:0]`` and the others).
+``make views`` writes the views that chip integration takes from the block into ``build/flow/views``. The layout, netlist, parasitics, constraints and timing models all come from the final database, in which the final stage has given the top-level bus bits their plain names, so the netlist, the LEF and the timing models have the RTL's bus ports (``pkt_in_data[127:0]`` and the others). The views of the release are those of run 10 (commit 7025e78), written by ``make signoff`` in that run; every file in the table below came from that run's final database.
 
 .. list-table::
    :header-rows: 1
