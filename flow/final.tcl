@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
-# the routed database after the ECO; FINAL_FROM=route writes the views of the routed database before it
-set from eco
+# the routed database after the ECO and its second threshold pass; FINAL_FROM=route or FINAL_FROM=eco writes the
+# views of an earlier stage's database
+set from eco_pass
 if {[info exists ::env(FINAL_FROM)]} {
   set from $::env(FINAL_FROM)
 }
@@ -34,13 +35,11 @@ if {[info exists ::env(FINAL_STEP)] && $::env(FINAL_STEP) eq "ports"} {
 
 read_design final
 set ::clock_tree_built 1
-read_constraints
 
 # hand-off views
 # the DEF is written ahead of extraction, which drops the router's patches
 write_def $flow_out/final.def
 write_verilog $flow_out/final.v
-write_sdc $flow_out/final.sdc
 
 # extraction
 define_process_corner -ext_model_index 0 X
@@ -51,6 +50,11 @@ write_spef $flow_out/final.spef
 foreach corner $corners {
   read_spef -corner $corner $flow_out/final.spef
 }
+
+# the constraints after the parasitics: the port budgets' reference pin is the register nearest the clock's mean
+# arrival when they are read (at_mean_arrival), which before extraction is a register 26 ps earlier (run 12)
+read_constraints
+write_sdc $flow_out/final.sdc
 
 # reports
 report_design_area

@@ -24,7 +24,7 @@ define input_sums
 endef
 
 .PHONY: scan legal views congestion check-floorplan-ci check-cells-ci
-.PHONY: cells synth floorplan pdn place cts global_route route eco final check-cells check-floorplan check-clock scan-shift xprop FORCE
+.PHONY: cells synth floorplan pdn place cts global_route route eco eco_pass final check-cells check-floorplan check-clock scan-shift xprop FORCE
 
 cells: $(FLOW_DIR)/cells/allowed.txt
 scan: $(FLOW_DIR)/scan.odb
@@ -36,6 +36,7 @@ cts: $(FLOW_DIR)/cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+eco_pass: $(FLOW_DIR)/eco_pass.odb
 final: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/sums/cells: scripts/cell_list.py FORCE
@@ -107,8 +108,16 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/sums/eco
 	ECO_STEP=apply $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/logs/eco_apply.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/eco_apply.log; exit 1)
 	grep -E "^ECO:|Total number of violations|^worst slack|^tns" $(FLOW_DIR)/logs/eco.log | tail -12
 
-# the final views come from the ECO's database, or from the routed one with FINAL_FROM=route
-FINAL_FROM ?= eco
+# the threshold pass again on the ECO's database, with the constraints read after extraction (see flow/eco_pass.tcl)
+$(FLOW_DIR)/sums/eco_pass: flow/eco_pass.tcl flow/eco_procs.tcl flow/setup.tcl flow/route_layers.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/eco.odb FORCE
+	$(input_sums)
+$(FLOW_DIR)/eco_pass.odb: $(FLOW_DIR)/sums/eco_pass
+	CORNERS="$(CORNERS_ALL)" $(OPENROAD) flow/eco_pass.tcl > $(FLOW_DIR)/logs/eco_pass.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/eco_pass.log; exit 1)
+	ECO_STEP=apply $(OPENROAD) flow/eco_pass.tcl > $(FLOW_DIR)/logs/eco_pass_apply.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/eco_pass_apply.log; exit 1)
+	grep -E "^ECO pass:|^worst slack|^tns" $(FLOW_DIR)/logs/eco_pass.log $(FLOW_DIR)/logs/eco_pass_apply.log | tail -12
+
+# the final views come from the ECO pass's database, or from another stage's with FINAL_FROM=route or FINAL_FROM=eco
+FINAL_FROM ?= eco_pass
 export FINAL_FROM
 $(FLOW_DIR)/sums/final: flow/final.tcl flow/setup.tcl constraints/func.sdc constraints/common.sdc $(FLOW_DIR)/$(FINAL_FROM).odb FORCE
 	$(input_sums)
