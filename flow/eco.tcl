@@ -22,7 +22,6 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "apply"} {
 read_design route
 source [file join [file dirname [info script]] route_layers.tcl]
 set ::clock_tree_built 1
-read_constraints
 set stage_start [clock seconds]
 
 # extraction of the routed wires, the one set of rules annotated at both corners
@@ -48,6 +47,10 @@ proc report_time {step start} {
 }
 
 extract_and_read route
+# the constraints come after the parasitics: the port budgets' reference pin (at_mean_arrival in
+# constraints/common.sdc) is picked on the arrivals when they are read, and before extraction those arrivals have no
+# wire delay (run 12: a reference pin 26 ps earlier than the sign-off command's, setup +7.0 ps here against -1.3 ps)
+read_constraints
 report_stage "routed, before the ECO"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 
