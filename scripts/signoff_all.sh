@@ -20,6 +20,7 @@ run make xprop THREADS="$threads"
 run python3 -m pytest -q model/tests
 run bash tests/unit/run.sh
 run make model
-run signoff run signoff/sar_slice.toml -j "${SIGNOFF_JOBS:-6}"
+# SIGNOFF_ARGS passes more options to the sign-off command, for example --record to write runs/signoff.csv
+run signoff run signoff/sar_slice.toml -j "${SIGNOFF_JOBS:-6}" ${SIGNOFF_ARGS:-}
 
 exit "$status"
