@@ -43,6 +43,150 @@ foreach clock {core_clk cell_clk} {
   }
 }
 
+# Clock skew by flavour: while a clock's skew at SS is over the target, the clock-tree cell nearest above its earliest
+# sink goes to a slower flavour (SL to L, L to R; the tree's buffers are SLVT, its gates LVT), and the cell above
+# that when the nearest has no slower flavour left or the swap does not lower the skew. A flavour swap keeps the
+# footprint and the pins, so no wire moves. Run 13's routed tree read core_clk skew 81.2 ps at SS against 80 ps, with
+# its earliest register 28 ps ahead of the tenth percentile. Sinks and arrivals are those of scripts/check_clock.tcl:
+# register clock pins and, for core_clk, the memories' clock pins, at the late rising arrival (SS, the slower corner).
+# A swap is kept only if the skew goes down and every pin on the swapped cell's output net stays at or under the
+# slew bound at SS.
+proc clock_sinks {clock} {
+  set sinks [all_registers -clock $clock -clock_pins]
+  if {$clock eq "core_clk"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend sinks [get_pins [$inst getName]/clk]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc clock_spread {sinks} {
+  set first 1e9
+  set last -1e9
+  set early ""
+  set late ""
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "ECO pass: clock pin [get_full_name $pin] has no arrival"
+    }
+    if {$arrival < $first} {
+      set first $arrival
+      set early [get_full_name $pin]
+    }
+    if {$arrival > $last} {
+      set last $arrival
+      set late [get_full_name $pin]
+    }
+  }
+  return [list $first $early $last $late]
+}
+
+# the clock cells above a clock pin, nearest first, up to the clock port
+proc clock_cells_above {pin_name levels} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  for {set level 0} {$level < $levels} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG|INV|HB)} $master]} {
+      break
+    }
+    lappend cells $inst
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set iterm $input
+  }
+  return $cells
+}
+
+proc output_net_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set out [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $out]] {
+      set slew [get_property $pin slew_max_rise]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_skew_by_flavour {target slew_bound max_swaps} {
+  set slower {SL L L R}
+  set swapped 0
+  foreach clock {core_clk cell_clk} {
+    set sinks [clock_sinks $clock]
+    lassign [clock_spread $sinks] first early last late
+    puts [format "ECO pass: %s skew %.1f ps at SS, %s at %.1f ps to %s at %.1f ps" $clock [expr {$last - $first}] \
+      $early $first $late $last]
+    set tried [dict create]
+    while {$last - $first > $target && $swapped < $max_swaps} {
+      set kept 0
+      foreach inst [clock_cells_above $early 4] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set vt [vt_of $master]
+        if {[dict exists $tried $name] || ![dict exists $slower $vt]} {
+          continue
+        }
+        if {![vt_swap $inst [dict get $slower $vt]]} {
+          dict set tried $name 1
+          continue
+        }
+        lassign [clock_spread $sinks] new_first new_early new_last new_late
+        set slew [output_net_slew $inst]
+        if {$new_last - $new_first < $last - $first && $slew <= $slew_bound} {
+          incr swapped
+          set kept 1
+          puts [format "ECO pass: clock, %s %s to %s: %s skew %.1f to %.1f ps, earliest %s at %.1f ps, slew on its net %.1f ps" \
+            $name $master [[$inst getMaster] getName] $clock [expr {$last - $first}] [expr {$new_last - $new_first}] \
+            $new_early $new_first $slew]
+          lassign [list $new_first $new_early $new_last $new_late] first early last late
+          break
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        dict set tried $name 1
+      }
+      if {!$kept} {
+        break
+      }
+    }
+    puts [format "ECO pass: %s skew %.1f ps at SS after the clock swaps (target %s ps)" $clock [expr {$last - $first}] $target]
+  }
+  return $swapped
+}
+
 proc report_stage {title} {
   puts $title
   report_worst_slack -max
@@ -61,6 +205,9 @@ foreach inst [$block getInsts] {
 }
 # the incremental global route is started only so that the router's callbacks have a state, and never ended
 global_route -start_incremental
+# the clock first, since its swaps move arrivals that the setup and hold swaps then work on; 4 ps below the
+# specification's 80 ps skew, and the clock pins' slew bound at SS 5 ps below the specification's 60 ps at TT
+puts "ECO pass: [clock_skew_by_flavour 76 55 40] clock cells to a slower flavour for skew"
 puts "ECO pass: [setup_by_flavour 5 5 4] cells to a faster flavour for setup"
 puts "ECO pass: [hold_by_flavour 10 4] cells to a slower flavour for hold"
 puts "ECO pass: [slew_by_flavour 5] drivers to a faster flavour for slew"
