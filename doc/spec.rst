@@ -251,13 +251,15 @@ core_clk enters at the northeast corner and must reach the packet-side flops at 
 
 The double-width trunk cannot be drawn with this kit, because every routing layer's width table goes from the minimum width straight to five times it, and junctions on a double-width wire break the rectangle-only rule. The trunk nets keep double spacing at the minimum width.
 
-The insertion budget at SS follows from the kit's measured delays. A BUFx12f stage with 107 um of trunk wire takes about 47 ps (about 0.45 ps/um), the pin buffer 20 ps, a local buffer stage 23 to 33 ps and an ICGx4 57 ps. The farthest west register lies about 430 um of wire and eight stages from the pin, which takes about 316 ps and leaves about 34 ps for the spread of the tree below the 350 ps limit. The global router's detours on long clock nets add 20 to 40 ps, so the limit holds with no margin on this die. The clock stage balances each branch's median arrival to within 25 ps of a target on placement estimates at M5 resistance (315 ps for core_clk, 205 ps for cell_clk), which leaves 30 ps of the 80 ps window for the spread inside a branch. The step from those estimates to routed wires was larger than that in runs 08 and 09, which is why the routed tree is still open.
+The insertion budget at SS follows from the kit's measured delays. A BUFx12f stage with 107 um of trunk wire takes about 47 ps (about 0.45 ps/um), the pin buffer 20 ps, a local buffer stage 23 to 33 ps and an ICGx4 57 ps. The farthest west register lies about 430 um of wire and eight stages from the pin, which takes about 316 ps and leaves about 34 ps for the spread of the tree below the 350 ps limit. The global router's detours on long clock nets add 20 to 40 ps, so the limit holds with no margin on this die. The clock stage balances each branch's median arrival to within 25 ps of a target on placement estimates at M5 resistance (315 ps for core_clk, 205 ps for cell_clk), which leaves 30 ps of the 80 ps window for the spread inside a branch. The step from those estimates to routed wires was larger than that up to run 12, because the signals took M6 over the macro row first (below). With the clock nets routed first, run 13's routed tree reads 325.2 ps of insertion and 76.0 ps of core skew at SS, the last 4 ps after the ECO pass's clock step (a slower flavour for the clock buffers above the earliest registers while the skew is over 76 ps).
 
 Three rules of the clock stage follow from run 09's routed reports:
 
 - The cell port's port registers, the ends of paths from its input pins and the starts of paths to its output pins (278 registers), hang on a branch buffer of their own near the east edge, so that the tree builder gives them one compact tree, and the balancing moves that branch as one. The specification holds them within 50 ps of the cell clock's mean arrival. A port register that placement pulled more than 40 um west of the others (the XOFF samples, towards their core-side synchroniser) is put back beside them first; its crossing into the core domain is bounded by the 900 ps crossing limit.
 - Leaf clusters hold at most 10 clock pins within 30 um. A leaf whose pins still spread wider is split into parts, each driven by a buffer of the leaf's own kind from the same parent net, as long as the parent keeps at most 10 loads; a leaf buffer that stands more than 8 um from its pins moves to their centre; and a register left on a long net of the upper tree moves to the nearest leaf below that net. The specification's clock-pin slew limit is 60 ps at TT, and run 09's routed leaves of up to 17 pins over 40 to 75 um reached 160 ps.
 - The builder's single root buffer under each clock gate is removed, so that the gate drives its next level itself and the balancing hangs it that much later in the tree. An enable path then has that much more of the period: in run 09 the context gates were clocked at 172 ps against enables launched at 355 ps.
+
+The tree is balanced on placement estimates, which assume a straight wire from each driver to its loads. That holds on the routed block only if the clock nets get those wires. Inside the macro row only M6 crosses the macros east to west, and when the signals and the clock nets are routed together the signals fill it first, so a clock net whose pins lie on both sides of a bank is taken out to the strips and back. In run 12 that added up to 74 ps of wire delay to single clock nets and gave the routed trees core skew 128.4 ps, insertion 400.4 ps and cell skew 178.7 ps at SS. The global route therefore routes the clock nets first and alone, and then the signal nets around them (``flow/global_route.tcl``). On run 13's clock-stage database, global-route parasitics then read core skew 70.1 ps, insertion 326.4 ps and cell skew 74.6 ps at SS (122.1, 402.0 and 168.1 ps with the route done at once), still with no overflow.
 
 Scan chains
 -----------

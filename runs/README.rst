@@ -123,3 +123,30 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0 router markers in the ECO's routing; the sign-off rule check fails on the lost patches
      - 87,794 cells final
+   * - `12 <r12_rebuild_eco_pass.rst>`_
+     - 82ea172
+     - make signoff on an empty build folder; the ECO keeps the router's patches; complete sign-off run
+     - -1.3 (sign-off command; the flow read +7.0)
+     - not kept
+     - +0.9
+     - 0
+     - 0 router markers; the deck's markers only in the rules that stock blocks break
+     - 14,553 standard cells, final
+   * - `12b <r12_rebuild_eco_pass.rst>`_
+     - 4f6fbf5
+     - ECO pass stage and final on a copy of run 12's ECO database; sign-off run with its record
+     - +4.5 (sign-off command)
+     - 0
+     - +0.9
+     - 0
+     - as run 12
+     - 14,553 standard cells, final
+   * - `13 <r13_clock_first_route.rst>`_
+     - bdcbf37
+     - make signoff on an empty build folder, clock nets routed first, clock skew swaps in the ECO pass; complete sign-off run with its record
+     - +5.9 (sign-off command)
+     - 0
+     - +1.1
+     - 0
+     - 0 router markers; DRC passes on the windows that the deck ran
+     - 85,007 cells final

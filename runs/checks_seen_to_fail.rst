@@ -67,3 +67,15 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - the threshold pass's guard in ``flow/eco.tcl``
      - run 11's ECO database, with the guard's lines of the stage run as written and the pass's steps stubbed so that one of them moves a split buffer (``eco_split16569``) by one site, or removes the wire of one routed net (``net9905``); with the steps stubbed to change nothing the guard passes
      - ``ECO: eco_split16569 moved or changed its pins in the threshold pass`` and ``ECO: net net9905 lost its wire in the threshold pass``, each followed by ``ECO: the threshold pass changed 1 cells or nets``, exit 1
+   * - the route guard in ``flow/global_route.tcl`` (clock nets first)
+     - run 13's clock-stage database, with a copy of the stage as written and two lines added before the guard that remove the route guides of one routed signal net and say so (``cell_in_data[75]``)
+     - ``signal nets routed around the clock: 79659, 1 of them with two or more pins and no guides`` and ``global route: 0 clock nets and 1 signal nets have no route``, exit 1
+   * - the apply guard in ``flow/eco.tcl`` (``ECO_STEP=apply``)
+     - run 13's routed database saved before extraction and its swap file, with a copy of the stage as written and the swap step wrapped so that it also removes the wire of one routed net (``cell_in_data[0]``)
+     - ``ECO: applying the swaps changed the wires (152530 patches, 85142 routed nets)``, exit 1
+   * - the apply guard in ``flow/eco_pass.tcl`` (``ECO_STEP=apply``)
+     - run 13's ECO database and the pass's swap file, with the same wrapped swap step
+     - ``ECO pass: applying the swaps changed the wires (152530 patches, 85142 routed nets)``, exit 1
+   * - the clock arrival guard of the clock skew swaps in ``flow/eco_pass.tcl``
+     - run 13's ECO database with its extracted parasitics and constraints, the stage's procedures as written, and timing through one leaf clock buffer (``clkbuf_leaf_278_core_clk_regs``) disabled
+     - ``ECO pass: clock pin txw_data[43]/CLK has no arrival``, exit 1
