@@ -37,7 +37,7 @@ Pins
 Clocks and resets
 -----------------
 
-core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree adds its insertion delay, which the specification limits to 350 ps at SS. On run 10's routed block (the release run) with extracted parasitics, core_clk reaches its registers and memories at 271.5 to 402.4 ps at SS (register median 327.3 ps, memories 271.5 to 315.9 ps) and 192.3 to 296.8 ps at FF (register median 231.3 ps), and cell_clk at 212.7 to 396.0 ps at SS (median 253.0 ps) and 140.2 to 317.7 ps at FF (median 167.2 ps). The sign-off command's mean arrivals, which the port constraints refer to, are 303.5 ps (core_clk) and 238.3 ps (cell_clk) at SS, 245.5 and 186.7 ps at TT, and 216.3 and 160.4 ps at FF. These figures are over the specification's limits and will change when the routed tree is closed, so the chip should balance the slices with their neighbours from the timing models of the release run, not from these. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
+core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree adds its insertion delay, which the specification limits to 350 ps at SS. On run 13's routed block (the first one signed off) with extracted parasitics, core_clk reaches its registers and memories at 249.2 to 325.2 ps at SS (register median 289.1 ps, memories 256.9 to 298.0 ps) and 169.6 to 224.2 ps at FF (register median 201.5 ps, memories 178.3 to 205.2 ps), and cell_clk at 179.8 to 246.6 ps at SS (median 222.2 ps) and 113.9 to 168.3 ps at FF (median 139.3 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks, without derate, are 270.5 ps (core_clk) and 205.4 ps (cell_clk) at SS, 215.2 and 155.6 ps at TT, and 187.0 and 130.3 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release run that it takes, since a later run's detailed routing can move these by a few ps. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
 
 Both reset pins are asynchronous, active low, and synchronised inside the block. Each must be held low for at least four cycles of its own clock. Either domain may be reset alone. The first transfer after a reset is accepted once pkt_in_ready rises, about ten cycles after the later of the two domains leaves reset.
 
@@ -73,12 +73,12 @@ The block's constraints are in ``constraints/func.sdc`` and ``constraints/shift.
 Test
 ----
 
-scan_en selects the shift mode, in which both clocks run at 10 ns from the tester and every clock gate is open. Chains 0 to 9 are clocked by core_clk and chains 10 and 11 by cell_clk, so no chain mixes clocks. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage. The chains are 1,569 or 1,570 flops long on core_clk and 2,324 or 2,325 on cell_clk (20,344 scan flops), with scan_in, scan_out and scan_en on the south edge; run 10's final netlist passes ``make scan-shift`` through all twelve. The clock stage stitches each chain again so that flops on one clock leaf follow each other, so chain order is not a placement order.
+scan_en selects the shift mode, in which both clocks run at 10 ns from the tester and every clock gate is open. Chains 0 to 9 are clocked by core_clk and chains 10 and 11 by cell_clk, so no chain mixes clocks. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage. The chains are 1,569 or 1,570 flops long on core_clk and 2,324 or 2,325 on cell_clk (20,344 scan flops), with scan_in, scan_out and scan_en on the south edge; run 13's final netlist passes the scan shift check (``scripts/scan_shift.sh``) through all twelve, as run 10's did. The clock stage stitches each chain again so that flops on one clock leaf follow each other, so chain order is not a placement order.
 
 Power
 -----
 
-For static IR drop the block is fed from the chip's bumps, which lie over it on a 50 um grid with VDD and VSS alternating, each bump feeding the M9 straps under its 16 um pad. The banks take 4 mW each and the link memories 1.5 mW each at full access. On run 10's final database the block's own static drop is 1.55% on VDD and 1.59% on VSS (10.9 and 11.1 mV of 0.7 V), against the 3% that the specification shares between the block and the chip above its bumps. The sign-off command's workload run gives 118.9 mW at TT for the block, of which 65.5 mW in the memories and 14.3 mW in the clock network.
+For static IR drop the block is fed from the chip's bumps, which lie over it on a 50 um grid with VDD and VSS alternating, each bump feeding the M9 straps under its 16 um pad. The banks take 4 mW each and the link memories 1.5 mW each at full access. On run 13's final database the block's own static drop is 1.49% on VDD and 1.50% on VSS (10.4 and 10.5 mV of 0.7 V), against the 3% that the specification shares between the block and the chip above its bumps. The sign-off command's workload run gives 118.0 mW at TT for the block in run 13. Its split was read in run 10 (118.9 mW): 65.5 mW in the memories and 14.3 mW in the clock network. Run 13's split was not read.
 
 Hand-off views
 --------------
@@ -143,7 +143,7 @@ The script also writes ``cells/dont_use.txt``, the removed cells as a dont-use l
 
 ``make views`` first rebuilds any stage that is out of date. For a folder that already holds the final files of a run (``final.odb``, ``final.v``, ``final.spef``, ``final.gds`` and ``cells/allowed.txt``), ``make views VIEWS_ONLY=1 FLOW_DIR=FOLDER`` writes the views from those files and rebuilds nothing.
 
-The release run (run 10) wrote the views with ``make views`` from its final database, taken after one ECO round; they carry the misses that the README lists, and in that run they were not read back by a check. Run 08 has no ECO database, so its final database is the routed one (``make final FINAL_FROM=route``). Views written from it are not signed off and carry the misses that the README lists. Timed from its views alone (``sar_slice.v``, ``sar_slice.spef`` and ``sar_slice_func.sdc`` with the Liberty of the kit, one corner a session), run 08 gives the same worst slack as the sign-off command: setup -19.1 ps at SS and hold -28.3 ps at FF.
+Run 13, the first run that the sign-off command passes, wrote the views with ``make views`` from its final database (after the ECO and the ECO pass); they were not read back by a check in that run, and they are not released: the last release run is run 10, whose views carry the misses that its record lists. Run 08 has no ECO database, so its final database is the routed one (``make final FINAL_FROM=route``). Views written from it are not signed off and carry the misses that the README lists. Timed from its views alone (``sar_slice.v``, ``sar_slice.spef`` and ``sar_slice_func.sdc`` with the Liberty of the kit, one corner a session), run 08 gives the same worst slack as the sign-off command: setup -19.1 ps at SS and hold -28.3 ps at FF.
 
 Known limits
 ------------
