@@ -1,7 +1,7 @@
 Run 13: clock nets routed first
 ===============================
 
-Run 13 is ``make signoff`` (``scripts/signoff_all.sh``) on a new machine with an empty build folder, so every stage was rebuilt from the committed files. The stages up to the clock stage ran at commit ae89f31. The global route stage and every stage after it ran at commit 8215c68, which routes the clock nets first in the global route stage. ae89f31 has run 12b's ECO pass stage in ``make`` and reads the ECO stage's constraints after its extraction. Stages ran at 4 threads and detailed routing at 8, as pinned in the flow.
+Run 13 is ``make final`` and then ``make signoff`` (``scripts/signoff_all.sh``) on a new machine with an empty build folder, so every stage was rebuilt from the committed files. The stages up to the clock stage ran at commit ae89f31, which has run 12b's ECO pass stage in ``make`` and has the ECO stage read its constraints after extraction. The global route, routing and ECO stages ran at 8215c68, which routes the clock nets first in the global route stage. The ECO pass, the final stage and everything after them ran at bdcbf37, which adds the ECO pass's clock skew step. The commit between those two, e9804fb, changes only ``scripts/signoff_all.sh``. Stages ran at 4 threads and detailed routing at 8, as pinned in the flow. How the end of ``make signoff`` went is under Own checks.
 
 What run 13 decided
 -------------------
