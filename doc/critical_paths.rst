@@ -1,7 +1,7 @@
 Critical paths
 ==============
 
-The worst setup and hold path of each mode and corner, from the sign-off command's timing reports of run 10, the release run (final database after one ECO round, extracted parasitics, 5% OCV). Run 10 is not signed off, so several of these paths miss. Clock arrivals are at the launching and capturing clock pins, measured from the clock port; a port's delay is referred to the clock pin of one register near its clock's mean arrival (``-reference_pin``).
+The worst setup and hold path of each mode and corner, from the sign-off command's timing reports of run 13, the first run it signs off (final database after the ECO and the ECO pass, extracted parasitics, 5% OCV). Clock arrivals are at the launching and capturing clock pins, measured from the clock port. A port's delay is referred to the clock pin of one register near its clock's mean arrival (``-reference_pin``). The reports were read for the worst path of each kind; the paths behind it were not all read.
 
 Functional mode
 ---------------
@@ -17,36 +17,34 @@ Functional mode
      - where the time goes, and what limits it
    * - SS
      - setup
-     - ``u_reassembler.scan_index[0]`` to the enable of ``u_reassembler.g_context[12].u_gate.u_icg``
-     - -23.7
-     - The launch flop is clocked at 286.2 ps and the clock gate at 173.6 ps (1,116.6 ps in the next cycle), so the 780.9 ps enable path gets 112.6 ps less than a period. The path runs through the context compare (two placement buffers with 22 and 20 loads, 124 ps), the bad-cell decode and the gate's enable NAND; its largest stages are OA21x2 86 ps and clock-to-output 80 ps. Limit: the gate's place high in the tree, since a gate is clocked earlier than its own registers by its subtree's delay.
+     - ``u_reassembler.scan_index[3]`` to the enable of ``u_reassembler.g_context[0].u_gate.u_icg``
+     - +5.9
+     - The launch flop is clocked at 274.2 ps and the clock gate at 156.0 ps (1,099.0 ps in the next cycle), so the enable path gets 118 ps less than a period. Its largest stages are a BUFx2 (84.9 ps) and the launch flop's clock-to-output (75.6 ps). Limit: the gate's place high in the tree, as in run 10, where the same path missed by 23.7 ps.
    * - SS
      - hold
-     - ``u_shared_buffer.u_read_return.bank_out[406]`` to the scan input of ``bank_out[19]``
-     - +9.1
-     - A scan link between two read-return leaves, launched at 312.1 ps and captured at 365.4 ps.
+     - ``drop_head[0]`` to ``u_reassembler.g_context[8].value[29]``
+     - +18.6
+     - Launched at 249.1 ps and captured at 309.6 ps, behind a context gate.
    * - TT
      - setup
-     - ``pkt_out_ready`` to ``pkt_out_data[77]_reg``
-     - +119.5
-     - The packet output's ready input through three hold buffers and the output register's hold-or-load select (OA21x2 92.7 ps, BUFx5 64.5 ps). The reference pin is clocked at 264.0 ps and the capture register at 235.6 ps. Limit: port budget (380 ps input delay) and the hold buffers on the port.
+     - ``cell_out_ready`` to ``cell_out_data[99]_reg``
+     - +160.5
+     - The cell port's ready input into its output register (AOI21x1 75.8 ps, BUFx6f 48.1 ps), captured at 162.7 ps. Limit: the port budget.
    * - TT
      - hold
-     - ``u_shared_buffer.u_read_return.bank_out[57]`` to the scan input of ``bank_out[440]``
-     - +6.9
-     - A scan link into a register whose clock pin has a slow edge (87 ps slew at TT), launched at 227.2 ps and captured at 250.9 ps.
+     - ``u_packet_output.queue[1][44]`` to ``u_shared_buffer.u_read_return.bank_out[813]``
+     - +16.9
+     - A link from the packet output into the read return, launched at 200.2 ps and captured at 241.0 ps under a bank gate.
    * - FF
      - setup
-     - ``pkt_out_ready`` to ``pkt_out_data[77]_reg``
-     - +196.4
-     - As at TT. Limit: port budget.
+     - ``cell_out_ready`` to ``cell_out_data[99]_reg``
+     - +215.9
+     - As at TT. Limit: the port budget.
    * - FF
      - hold
-     - ``u_shared_buffer.u_read_return.bank_out[936]`` to the scan input of ``u_packet_output.queue[0][57]``
-     - -2.2
-     - A scan link from the read return into the packet output, launched at 215.0 ps and captured at 242.9 ps. Limit: clock skew between the two leaves, 27.9 ps, against a direct link.
-
-Of the functional mode's 69 setup misses at SS (TNS -824.7 ps), the worst end on the reassembler's context clock gates, the drop counters behind the same decode, and ``pkt_out_data`` behind ``pkt_out_ready``; the full list of the 69 was not read. A faster speed grade would fail first on the same gate enables.
+     - ``u_shared_buffer.u_rx_writer.entry_data[45]`` to the write data of bank 5 (``wd_in[45]``)
+     - +1.1
+     - The RX writer's staged data, launched at 157.2 ps under its beat gate, through 96 ps of write-data logic into a bank that its own clock buffer clocks at 198.5 ps, against the memory's 50 ps input hold. Limit: the bank clock arrives 41 ps after the writer's registers, where the plan schedules the bank clocks ahead of the flops that drive them.
 
 Scan shift mode
 ---------------
@@ -62,23 +60,23 @@ Scan shift mode
      - where the time goes, and what limits it
    * - SS
      - setup
-     - ``u_cell_port.u_tx_fifo.u_storage.entry[2093]`` (core_clk) to ``cell_out_data[84]_reg`` (cell_clk)
-     - +257.1
-     - The TX FIFO read mux from a core-domain storage word into the cell port's output register, under the 900 ps crossing bound (BUFx2 95.6 ps, clock-to-output 69.8 ps). Limit: the crossing bound, not the 10 ns shift clock.
+     - ``u_cell_port.u_tx_fifo.u_storage.entry[2093]`` (core_clk) to ``cell_out_data[12]_reg`` (cell_clk)
+     - +251.7
+     - The TX FIFO read mux from a core-domain storage word into the cell port's output register, under the 900 ps crossing bound (BUFx2 95.5 ps, clock-to-output 70.8 ps). Limit: the crossing bound, not the 10 ns shift clock.
    * - TT
      - setup
-     - the same crossing, to ``cell_out_data[3]_reg``
-     - +448.6
+     - the same crossing, to ``cell_out_data[84]_reg``
+     - +446.8
      - As at SS.
    * - FF
      - setup
-     - the same crossing, to ``cell_out_data[5]_reg``
-     - +536.2
+     - the same crossing, to ``cell_out_data[99]_reg``
+     - +540.8
      - As at SS.
    * - SS, TT, FF
      - hold
-     - the same scan links as in functional mode
-     - +9.1, +6.9, -2.2
-     - Shift mode's hold is the functional mode's, since the same clock tree launches and captures every scan link. Limit: clock skew between leaves.
+     - the same paths as in functional mode
+     - +18.6, +16.9, +1.1
+     - Shift mode's hold is the functional mode's, since the same clock tree launches and captures every path.
 
-In shift mode the scan links at FF hold the only misses. A faster shift clock would fail first on the 900 ps crossing bound of the FIFO read paths, which do not depend on the shift period.
+A faster core clock would fail first on the context gate enables at SS and on the bank write-data hold at FF. A faster shift clock would fail first on the 900 ps crossing bound of the FIFO read paths, which do not depend on the shift period.
