@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# the checks that run on every landing
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

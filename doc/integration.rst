@@ -37,7 +37,7 @@ Pins
 Clocks and resets
 -----------------
 
-core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree adds its insertion delay, which the specification limits to 350 ps at SS. On run 13's routed block (the first one signed off) with extracted parasitics, core_clk reaches its registers and memories at 249.2 to 325.2 ps at SS (register median 289.1 ps, memories 256.9 to 298.0 ps) and 169.6 to 224.2 ps at FF (register median 201.5 ps, memories 178.3 to 205.2 ps), and cell_clk at 179.8 to 246.6 ps at SS (median 222.2 ps) and 113.9 to 168.3 ps at FF (median 139.3 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks, without derate, are 270.5 ps (core_clk) and 205.4 ps (cell_clk) at SS, 215.2 and 155.6 ps at TT, and 187.0 and 130.3 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release run that it takes, since a later run's detailed routing can move these by a few ps. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
+core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree, described in the specification's clock-tree section (a three-level trunk from the pin, branches balanced to a target, the memories targeted 20 ps ahead of the registers), adds its insertion delay, which the specification limits to 350 ps at SS. On run 13's routed block (the first one signed off) with extracted parasitics, core_clk reaches its registers and memories at 249.2 to 325.2 ps at SS (register median 289.1 ps, memories 256.9 to 298.0 ps) and 169.6 to 224.2 ps at FF (register median 201.5 ps, memories 178.3 to 205.2 ps), and cell_clk at 179.8 to 246.6 ps at SS (median 222.2 ps) and 113.9 to 168.3 ps at FF (median 139.3 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks, without derate, are 270.5 ps (core_clk) and 205.4 ps (cell_clk) at SS, 215.2 and 155.6 ps at TT, and 187.0 and 130.3 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release run that it takes, since a later run's detailed routing can move these by a few ps. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
 
 Both reset pins are asynchronous, active low, and synchronised inside the block. Each must be held low for at least four cycles of its own clock. Either domain may be reset alone. The first transfer after a reset is accepted once pkt_in_ready rises, about ten cycles after the later of the two domains leaves reset.
 

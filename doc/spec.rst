@@ -247,7 +247,18 @@ The specification's 3% of 0.7 V (21 mV) is shared out over the grid as below, wi
 Clock tree
 ----------
 
-core_clk enters at the northeast corner and must reach the packet-side flops at the far west edge. A trunk on M6 and M7 with double-width, double-spacing wires and x12 buffers runs from the entry to the die centre and drives a spine along the macro row with ribs every 50 um to local trees. SLVT clock buffers and inverters are allowed, and SLVT clock gates and cells below 1x are not. The bank clock pins are scheduled up to 30 ps ahead of the flops that drive them, which gives their 50 ps input hold and their read path room inside the 80 ps skew window. cell_clk has a local tree in the east region. The specification's limits are 350 ps of core clock insertion delay at SS and 80 ps of skew in each domain at every corner.
+core_clk enters at the northeast corner and must reach the packet-side flops at the far west edge. cell_clk enters on the east edge and clocks the cell port in the east region. The specification's limits are 350 ps of core clock insertion delay at SS and 80 ps of skew in each domain at every corner, and 60 ps of clock-pin slew at TT. The tree that ``flow/cts.tcl`` builds is the following.
+
+- Kinds. Tree buffers are BUFx4, BUFx6f, BUFx8 and BUFx12f in SLVT, with a BUFx12f root. Clock gates are ICGx4 in LVT: synthesis maps them to ICGx1, and they are sized up before the tree. SLVT buffers and inverters are allowed on the clock, and SLVT clock gates and cells below 1x are not.
+- Levels. The tree builder builds one register tree for each clock from its port. The nets from core_clk down to the third level of buffers form the trunk, seven nets that carry double spacing at the minimum width (below). Under the trunk the builder's own levels reach the leaves, with the clock gates inside them: each gate drives its next level itself, since the builder's single buffer under it is removed.
+- Leaves. A leaf net drives at most 10 clock pins within 30 um. A leaf whose pins still spread wider is cut into parts, each driven by a buffer of the leaf's kind from the same parent net; a leaf buffer more than 8 um from its pins moves to their centre; and a register left on a long net of the upper tree moves to the nearest leaf below that net.
+- Special branches. The cell port's 278 port registers hang on a BUFx12f branch of their own at the east edge. Each bank and link memory is taken off the builder's tree while it builds, and rejoins the register tree through a BUFx6f of its own beside its clock pin, on the nearest tree net from the third level on.
+- Balancing. The builder's latency buffers are removed. The flow then moves each branch (a clock gate, a memory's buffer, or a buffer that drives only sinks) to the tree net whose arrival, with the spur added, comes nearest the target. Targets are on placement estimates at M5 resistance at SS: 315 ps for core_clk and 205 ps for cell_clk, with 25 ps of tolerance, and 20 ps earlier for the memories.
+- Routing. The global route stage routes the clock nets first and alone, and the signal nets after them in an incremental window (below). The ECO pass's clock step then reads the skew on extracted parasitics at SS: while a clock's skew is over 76 ps, it moves the clock cells above the earliest sink to a slower threshold flavour, keeping the wires, as long as each swap lowers the skew and leaves the net's slew at 55 ps or less.
+
+The insertion and skew budgets follow from these levels and the kit's measured delays (next paragraphs): at SS about 316 ps from the pin to the farthest west register, 25 ps of branch tolerance and 30 ps of spread inside a branch in the 80 ps window. Run 13's routed tree reads 325.2 ps of insertion and 76.0 ps of core skew at SS (54.6 ps at FF), and 66.9 ps of cell skew (54.4 ps at FF).
+
+The banks. The memories' target is 20 ps ahead of the registers' so that their 50 ps input hold and their read path have room. On run 13's routed block the memories' clock pins see 256.9 to 298.0 ps at SS against a register median of 289.1 ps, so they lie from 32.2 ps ahead of it to 8.9 ps after it, and 178.3 to 205.2 ps at FF against 201.5 ps. The tree does not hold each bank ahead of the flops that drive it: bank 5's clock arrives at 198.5 ps at FF, 41 ps after the RX writer's registers that drive its write data. The memories' 50 ps input hold is then met by the hold buffers that the global route stage and the ECO put on those paths, and is checked at every corner with the rest of hold timing, where bank 5's write data is run 13's worst hold path at FF (+1.1 ps, ``doc/critical_paths.rst``).
 
 The double-width trunk cannot be drawn with this kit, because every routing layer's width table goes from the minimum width straight to five times it, and junctions on a double-width wire break the rectangle-only rule. The trunk nets keep double spacing at the minimum width.
 

@@ -1,8 +1,6 @@
-# Procedures of the ECO stage (flow/eco.tcl).
-# All of them read timing on the extracted parasitics of the routed wires that the stage has loaded.
-
-# the slew limit of the standard cells, the libraries' default
 proc slew_limit {} {
+  # the slew limit of the standard cells, the libraries' default; this and every procedure below read timing on the
+  # extracted parasitics of the routed wires that the ECO stage has loaded
   set limit [expr {[rsz::default_max_slew] * 1e12}]
   if {!($limit > 0)} {
     error "ECO: the libraries give no slew limit"

@@ -23,6 +23,14 @@ define input_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# checks and diagnostic targets read the files that the stages built and rebuild none of them, so that a thread count
+# other than the build's cannot start a stage again; a missing file stops them
+define need
+	@for file in $(1); do \
+	  if [ ! -s $$file ]; then echo "$@: $$file is missing; build it first (make final THREADS=$(THREADS))"; exit 1; fi; \
+	done
+endef
+
 .PHONY: scan legal views congestion check-floorplan-ci check-cells-ci
 .PHONY: cells synth floorplan pdn place cts global_route route eco eco_pass final check-cells check-floorplan check-clock scan-shift xprop FORCE
 
@@ -146,15 +154,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/sums/gds
 	@if grep -q "ERROR" $(FLOW_DIR)/logs/gds.log; then grep "ERROR" $(FLOW_DIR)/logs/gds.log | head; rm -f $@; exit 1; fi
 
 # the list check on the synthesised, placed, routed and final netlists
-check-cells: $(FLOW_DIR)/synth.v $(FLOW_DIR)/place.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/final.odb
+check-cells:
+	$(call need,$(FLOW_DIR)/cells/allowed.txt $(FLOW_DIR)/synth.v $(FLOW_DIR)/place.v $(FLOW_DIR)/route.v $(FLOW_DIR)/final.v)
 	python3 scripts/check_cells.py --allowed $(FLOW_DIR)/cells/allowed.txt $(FLOW_DIR)/synth.v $(FLOW_DIR)/place.v $(FLOW_DIR)/route.v $(FLOW_DIR)/final.v
 
-check-floorplan: $(FLOW_DIR)/place.odb
+check-floorplan:
+	$(call need,$(FLOW_DIR)/place.odb)
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # clock checks, one corner a session
 CLOCK_STAGE ?= cts
-check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+check-clock:
+	$(call need,$(FLOW_DIR)/$(CLOCK_STAGE).odb)
 	@mkdir -p $(FLOW_DIR)/reports
 	@status=0; for corner in $(CORNERS_ALL); do \
 	  CORNERS=$$corner CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/check_clock.tcl > $(FLOW_DIR)/reports/check_clock_$$corner.txt 2>&1 || status=1; \
@@ -162,10 +173,12 @@ check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	done; exit $$status
 
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
-scan-shift: $(SCAN_NETLIST)
+scan-shift:
+	$(call need,$(SCAN_NETLIST))
 	scripts/scan_shift.sh $(SCAN_NETLIST) $(FLOW_DIR)/scan_shift
 
-xprop: $(FLOW_DIR)/synth.v
+xprop:
+	$(call need,$(FLOW_DIR)/synth.v)
 	scripts/xprop_reset.sh $(FLOW_DIR)/synth.v $(FLOW_DIR)/xprop
 
 # checks that CI runs on the database from global placement
@@ -201,16 +214,17 @@ views: $(VIEWS_INPUTS)
 	ls -l $(FLOW_DIR)/views
 
 # congestion map of the global route: the router's usage per tile as CSV and PNG
-congestion: $(FLOW_DIR)/global_route.odb
+congestion:
+	$(call need,$(FLOW_DIR)/global_route.odb)
 	QT_QPA_PLATFORM=offscreen CONGESTION_STAGE=global_route openroad -gui -exit -no_init -threads $(THREADS) scripts/congestion_map.tcl > $(FLOW_DIR)/logs/congestion.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/congestion.log; exit 1)
 	python3 scripts/congestion_png.py $(FLOW_DIR)/reports/congestion_global_route.csv $(FLOW_DIR)/reports/congestion_global_route.png
 
 # pictures for the README and run records: the clock trees over the cells, and each rail's IR drop from the sign-off run
-# the database is read as it stands, so the target rebuilds no stage
 SIGNOFF_DIR ?= build/signoff/final
 PICTURE_DB = $(if $(wildcard $(FLOW_DIR)/final.odb),$(FLOW_DIR)/final.odb,$(FLOW_DIR)/cts.odb)
 .PHONY: pictures
 pictures:
+	$(call need,$(PICTURE_DB) $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv)
 	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	DUMP_DB=$(PICTURE_DB) DUMP_CSV=$(FLOW_DIR)/reports/clock_dump.csv $(OPENROAD) scripts/clock_dump.tcl > $(FLOW_DIR)/logs/clock_dump.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/clock_dump.log; exit 1)
 	python3 scripts/clock_png.py $(FLOW_DIR)/reports/clock_dump.csv $(FLOW_DIR)/reports/clock_upper.png --width 600 --levels 5

@@ -1,5 +1,3 @@
-# scan insertion by odb: flop swap before placement, stitching by location after it
-
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -52,6 +50,7 @@ proc is_first_stage {inst domain} {
 }
 
 proc swap_scan_flops {} {
+  # scan insertion by odb: this swap runs before placement, and stitch_scan_chains by location after it
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scan_enable [$block findNet scan_en]

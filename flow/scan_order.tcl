@@ -1,7 +1,3 @@
-# scan chain order by clock leaf
-# neighbours on one leaf net see the same clock edge, so their scan link needs no hold buffer; between leaves it often
-# does (run 08's clock stage: none of 3,060 links within a leaf took a hold buffer, and 10,553 of 17,272 across leaves did)
-
 proc clock_leaf {inst} {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -104,6 +100,9 @@ proc nearest_first {items origin} {
 }
 
 proc reorder_scan_chains {chains} {
+  # the chains are ordered by clock leaf: neighbours on one leaf net see the same clock edge, so their scan link needs
+  # no hold buffer; between leaves it often does (run 08's clock stage: none of 3,060 links within a leaf took a hold
+  # buffer, and 10,553 of 17,272 across leaves did)
   set block [ord::get_db_block]
   set ::scan_link_buffers {}
 

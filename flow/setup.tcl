@@ -36,11 +36,15 @@ set dont_use [lsearch -all -inline -not [split [read $handle] "\n"] {}]
 close $handle
 
 proc read_design {stage} {
+  set path [expr {$stage eq "synth" ? "$::flow_out/synth.v" : "$::flow_out/$stage.odb"}]
+  if {![file exists $path] || [file size $path] == 0} {
+    error "$path is missing: build the stage first"
+  }
   if {$stage eq "synth"} {
-    read_verilog $::flow_out/synth.v
+    read_verilog $path
     link_design sar_slice
   } else {
-    read_db $::flow_out/$stage.odb
+    read_db $path
   }
 
   # restricted cell list

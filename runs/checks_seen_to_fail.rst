@@ -79,3 +79,9 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - the clock arrival guard of the clock skew swaps in ``flow/eco_pass.tcl``
      - run 13's ECO database with its extracted parasitics and constraints, the stage's procedures as written, and timing through one leaf clock buffer (``clkbuf_leaf_278_core_clk_regs``) disabled
      - ``ECO pass: clock pin txw_data[43]/CLK has no arrival``, exit 1
+   * - the missing-file guard of the checks and diagnostic targets in ``flow/flow.mk`` (``need``)
+     - an empty flow folder (``FLOW_DIR=/tmp/emptyflow``) for ``make congestion`` and ``make check-cells``
+     - ``congestion: /tmp/emptyflow/global_route.odb is missing; build it first (make final THREADS=4)`` and ``check-cells: /tmp/emptyflow/cells/allowed.txt is missing; ...``, exit 2
+   * - the missing-database guard of ``read_design`` in ``flow/setup.tcl``
+     - an empty flow folder, read by ``scripts/clock_wire_delay.tcl`` and ``scripts/congestion_map.tcl`` (under ``-gui``)
+     - ``clock wire delay FAIL: /tmp/emptyflow/global_route.odb is missing: build the stage first`` and ``[ERROR GUI-0070] /tmp/emptyflow/global_route.odb is missing: build the stage first``, exit 1

@@ -1,6 +1,11 @@
-# writes the [power] sources of the sign-off configuration: the chip's bumps lie over the block on a
-# 50 um grid with VDD and VSS alternating, and each feeds the M9 straps of its net under its 16 um pad
 set database [expr {[info exists ::env(BUMP_DB)] ? $::env(BUMP_DB) : "build/flow/pdn.odb"}]
+if {![file readable $database]} {
+  puts "usage: \[BUMP_DB=build/flow/pdn.odb\] openroad -exit -no_init scripts/bump_sources.tcl"
+  puts "  writes the \[power\] sources of the sign-off configuration: the chip's bumps lie over the block on a 50 um grid"
+  puts "  with VDD and VSS alternating, and each feeds the M9 straps of its net under its 16 um pad"
+  puts "bump sources FAIL: $database can't be read"
+  exit 1
+}
 read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

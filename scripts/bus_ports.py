@@ -1,13 +1,11 @@
 #!/usr/bin/env python3
-"""Rejoin the bus ports that the flow's netlist splits, for the sign-off command's files.synth.
-
-The flow writes every bit of a bus port as its own escaped port, which the placer and pin scripts
-read. The sign-off command compares the netlist with the RTL, whose ports are packed vectors, so
-this writes the same cells with the ports joined again. Generated output: do not edit it.
-"""
 import re
 import sys
 
+if len(sys.argv) != 3:
+    sys.exit("usage: scripts/bus_ports.py NETLIST OUT\n"
+             "  writes NETLIST's cells again with the bus ports that the flow splits bit by bit joined as the RTL's vectors,\n"
+             "  for the sign-off command's files.synth; OUT is generated, not edited")
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 

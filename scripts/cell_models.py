@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Write simulation models of the ASAP7 cells in every threshold flavour.
-
-The kit ships Verilog models for the RVT cells only. The LVT and SLVT cells
-have the same functions, so their models are the RVT ones under the other
-suffix. Flop outputs get a 50 ps delay, because a zero-delay model loses bits
-when a clock tree lies between two flops of a scan chain.
-"""
-
 import argparse
 import glob
 import os
@@ -17,7 +9,7 @@ BLOCK = re.compile(r"^(primitive|module)\s+(\w+).*?^end\1\b", re.M | re.S)
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description='Write simulation models of the ASAP7 cells in every threshold flavour. The kit ships Verilog models for the RVT cells only. The LVT and SLVT cells have the same functions, so their models are the RVT ones under the other suffix. Flop outputs get a 50 ps delay, because a zero-delay model loses bits when a clock tree lies between two flops of a scan chain.')
     parser.add_argument("--platform", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

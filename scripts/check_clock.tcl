@@ -1,6 +1,8 @@
-# usage: CORNERS=slow|fast CLOCK_STAGE=cts openroad -exit -no_init scripts/check_clock.tcl
-# limits in ps from INSERTION_LIMIT_PS and SKEW_LIMIT_PS, the specification's 350 and 80 by default
 source [file join [file dirname [info script]] .. flow setup.tcl]
+proc usage {} {
+  puts "usage: CORNERS=slow|fast CLOCK_STAGE=cts openroad -exit -no_init scripts/check_clock.tcl"
+  puts "  limits in ps from INSERTION_LIMIT_PS and SKEW_LIMIT_PS, the specification's 350 and 80 by default"
+}
 
 set stage cts
 if {[info exists ::env(CLOCK_STAGE)]} {
@@ -15,6 +17,7 @@ if {[info exists ::env(SKEW_LIMIT_PS)]} {
   set skew_limit $::env(SKEW_LIMIT_PS)
 }
 if {[llength $corners] != 1} {
+  usage
   puts "clock check FAIL: load one corner at a time, not $corners"
   exit 1
 }

@@ -1,7 +1,7 @@
-# die, macros, standard cells and both clock trees of a database, written as one CSV for scripts/clock_png.py
-# DUMP_DB names the database and DUMP_CSV the file
 foreach name {DUMP_DB DUMP_CSV} {
   if {![info exists ::env($name)]} {
+    puts "usage: DUMP_DB=DATABASE DUMP_CSV=FILE openroad -exit -no_init scripts/clock_dump.tcl"
+    puts "  writes the die, macros, standard cells and both clock trees of DATABASE as one CSV for scripts/clock_png.py"
     puts "clock picture FAIL: $name is not set"
     exit 1
   }

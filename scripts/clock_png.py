@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draw the die, macros, cell density and clock trees that scripts/clock_dump.tcl writes as a PNG."""
 import argparse
 import csv
 import os
@@ -21,7 +20,7 @@ def fail(message):
     sys.exit(f"clock picture FAIL: {message}")
 
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description='Draw the die, macros, cell density and clock trees that scripts/clock_dump.tcl writes as a PNG.')
 parser.add_argument("csv_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1200)

@@ -1,12 +1,10 @@
-# Clock-net wire delay on placement estimates against global-route parasitics, for a stage's database.
-# For each clock net: the largest driver-to-load delay at SS under both, the pins' half perimeter, the length of its
-# global-route guides, and whether a macro stands between its pins inside the macro row (where only M6 runs east to
-# west). Written to find which clock nets the global router lengthens, since the tree is balanced on estimates.
-#
-#   CORNERS=slow CLOCK_STAGE=global_route openroad -exit -no_init scripts/clock_wire_delay.tcl
-#
-# The stage must have global-route guides (global_route and later). Exits non-zero when no clock net is compared.
 source [file join [file dirname [info script]] .. flow setup.tcl]
+proc usage {} {
+  puts "usage: CORNERS=slow CLOCK_STAGE=global_route \[TOP=20\] openroad -exit -no_init scripts/clock_wire_delay.tcl"
+  puts "  for each clock net of a stage with global-route guides (global_route and later): the largest driver-to-load"
+  puts "  delay at SS on placement estimates and on global-route parasitics, the pins' half perimeter, the guides' length,"
+  puts "  and whether a macro stands between its pins inside the macro row; exits non-zero when no clock net is compared"
+}
 
 set stage global_route
 if {[info exists ::env(CLOCK_STAGE)]} {
@@ -17,6 +15,7 @@ if {[info exists ::env(TOP)]} {
   set top $::env(TOP)
 }
 if {[llength $corners] != 1} {
+  usage
   puts "clock wire delay FAIL: load one corner, not $corners"
   exit 1
 }

@@ -1,12 +1,12 @@
-# congestion map of a routed stage: the global router's usage per tile, as saved in the stage's database, written as CSV
-# the heat maps exist only with the GUI, so this runs under 'openroad -gui' with QT_QPA_PLATFORM=offscreen
-# CONGESTION_STAGE names the database (default global_route); the CSV goes to reports/congestion_<stage>.csv
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set stage global_route
 if {[info exists ::env(CONGESTION_STAGE)]} {
   set stage $::env(CONGESTION_STAGE)
 }
 if {![gui::enabled]} {
+  puts "usage: QT_QPA_PLATFORM=offscreen CONGESTION_STAGE=global_route openroad -gui -exit -no_init scripts/congestion_map.tcl"
+  puts "  writes the global router's usage per tile, as saved in the stage's database, to reports/congestion_<stage>.csv;"
+  puts "  the heat maps exist only with the GUI"
   puts "congestion map FAIL: the GUI is not running, so no heat map can be read"
   exit 1
 }

@@ -1,17 +1,11 @@
 #!/usr/bin/env python3
-"""Draw the routing congestion CSV that scripts/congestion_map.tcl writes as a PNG heat map.
-
-Each tile is coloured by its usage in percent of capacity: white at 0, through yellow and
-orange to red at 100, and dark red above 100 (overflow). A row of the CSV that can't be
-read stops the script, so a map is never drawn from part of the data.
-"""
 import argparse
 import csv
 import struct
 import sys
 import zlib
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description="Draw the routing congestion CSV that scripts/congestion_map.tcl writes as a PNG heat map. Each tile is coloured by its usage in percent of capacity: white at 0, through yellow and orange to red at 100, and dark red above 100 (overflow). A row of the CSV that can't be read stops the script, so a map is never drawn from part of the data.")
 parser.add_argument("csv_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=900)

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Installs the packages that the project's commands use and that a fresh machine may lack:
-# pytest (the reference model's tests) from the Python registry, and rumur (the Murphi models) from the distribution.
-#   bash scripts/install_tools.sh [pytest] [rumur]     (both when none is named)
-# Exits non-zero when a package is still missing afterwards.
 set -uo pipefail
+usage() {
+  echo "usage: scripts/install_tools.sh [pytest] [rumur]    (both when none is named)"
+  echo "  installs pytest (the reference model's tests) from the Python registry and rumur (the Murphi models) from the"
+  echo "  distribution where they are missing, and exits non-zero when one is still missing afterwards"
+  exit 2
+}
 
 wanted=("$@")
 if [ ${#wanted[@]} -eq 0 ]; then
@@ -28,7 +30,7 @@ for tool in "${wanted[@]}"; do
       ;;
     *)
       echo "install_tools: unknown package $tool"
-      status=1
+      usage
       ;;
   esac
 done

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draw one rail's static IR drop, as the sign-off command's ir step writes it (RAIL.voltage.csv), as a PNG heat map."""
 import argparse
 import csv
 import os
@@ -20,7 +19,7 @@ def fail(message):
     sys.exit(f"IR map FAIL: {message}")
 
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description="Draw one rail's static IR drop, as the sign-off command's ir step writes it (RAIL.voltage.csv), as a PNG heat map.")
 parser.add_argument("voltage_csv")
 parser.add_argument("png_file")
 parser.add_argument("--config", default="signoff/sar_slice.toml",

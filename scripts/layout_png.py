@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Render a DEF of the slice with its LEF views to a PNG for run records."""
 import argparse
 import glob
 import os
@@ -8,7 +7,7 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description='Render a DEF of the slice with its LEF views to a PNG for run records.')
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=1400)

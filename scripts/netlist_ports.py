@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Write a wrapper with bus ports around a netlist's top module.
-
-OpenROAD writes every bit of a bus port as a port of its own (\\pkt_in_data[0]),
-so a testbench cannot connect the bus by name. The wrapper sar_slice_ports
-has the RTL's buses and joins them bit by bit.
-"""
-
 import argparse
 import re
 import sys
@@ -14,7 +7,7 @@ DECLARATION = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Write a wrapper with bus ports around a netlist's top module. OpenROAD writes every bit of a bus port as a port of its own (\\\\pkt_in_data[0]), so a testbench cannot connect the bus by name. The wrapper sar_slice_ports has the RTL's buses and joins them bit by bit.")
     parser.add_argument("--top", default="sar_slice")
     parser.add_argument("--out", required=True)
     parser.add_argument("netlist")

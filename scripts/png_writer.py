@@ -1,12 +1,9 @@
-"""RGB canvas and PNG writer for the report pictures, without an imaging library.
-
-Pixels are addressed with y running down. Colours are (r, g, b) tuples, and an alpha below 1 blends
-the colour over what is already drawn.
-"""
 import struct
 import zlib
 
 
+# RGB canvas for the report pictures, without an imaging library: y runs down, colours are (r, g, b), and an alpha
+# below 1 blends the colour over what is already drawn
 class Canvas:
     def __init__(self, width, height, background=(255, 255, 255)):
         if width < 1 or height < 1:

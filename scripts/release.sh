@@ -1,14 +1,10 @@
 #!/usr/bin/env bash
-# The release run: 'make signoff' on a clean checkout of one commit, with an empty build folder, then the sign-off
-# command's release bars on what it built. Each step's log, exit status and wall time land in WORK.
-#
-#   bash scripts/release.sh COMMIT WORK
-#
-# WORK must not exist yet. The checkout's build/ points at WORK/build, so nothing of an earlier run is reused.
 set -uo pipefail
-
 if [ $# -ne 2 ]; then
   echo "usage: scripts/release.sh COMMIT WORK"
+  echo "  clones COMMIT into WORK/checkout with build/ pointing at WORK/build (WORK must not exist yet), runs"
+  echo "  scripts/signoff_all.sh there and then the sign-off command's release bars; each step's log, exit status"
+  echo "  and wall time land in WORK"
   exit 2
 fi
 commit=$1

@@ -1,9 +1,13 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_shift.sh NETLIST WORK_DIR
 set -euo pipefail
+if [ $# -ne 2 ]; then
+  echo "usage: scripts/scan_shift.sh NETLIST WORK_DIR"
+  echo "  shifts a pattern through every scan chain of NETLIST in Icarus, with the cells' models written into WORK_DIR"
+  exit 2
+fi
 
-netlist=${1:-build/flow/final.v}
-work=${2:-build/flow/scan_shift}
+netlist=$1
+work=$2
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 mkdir -p "$work"
 

@@ -1,10 +1,14 @@
 #!/usr/bin/env bash
-# usage: scripts/xprop_reset.sh NETLIST WORK_DIR [PLUSARG...]
 set -euo pipefail
+if [ $# -lt 2 ]; then
+  echo "usage: scripts/xprop_reset.sh NETLIST WORK_DIR [PLUSARG...]"
+  echo "  simulates NETLIST from unknown register states through reset in Icarus and checks that no output stays unknown"
+  exit 2
+fi
 
-netlist=${1:-build/flow/synth.v}
-work=${2:-build/flow/xprop}
-shift 2 || true
+netlist=$1
+work=$2
+shift 2
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 mkdir -p "$work"
 

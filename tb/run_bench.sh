@@ -1,6 +1,11 @@
 #!/bin/bash
-# usage: tb/run_bench.sh [plusargs...], for example tb/run_bench.sh +test=workload
 set -e
+for arg in "$@"; do
+  if [[ $arg != +* ]]; then
+    echo "usage: tb/run_bench.sh [+plusarg...], for example tb/run_bench.sh +test=workload"
+    exit 2
+  fi
+done
 cd "$(dirname "$0")/.."
 
 build=build/bench/obj

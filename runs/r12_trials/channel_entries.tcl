@@ -1,9 +1,3 @@
-# clock nets kept from crossing a macro inside the macro row
-# Inside the macro row only M6 runs east to west over the macros, and the crossbars fill it, so the global router takes
-# a clock net whose pins lie in two channels of the row out to the north or south strip and back (run 12's trial: the
-# cell_clk register tree's level-2 net 83 ps and bank 4's read-return gate net 91 ps later than on estimates).
-# Each group of a net's loads that lies in another channel of the row than its driver gets a buffer of its own at the
-# channel's end in the nearer strip, so the crossing runs in the strip and the tree is balanced on the route it gets.
 proc macro_row {block} {
   set intervals {}
   set y0 1e12
@@ -61,6 +55,12 @@ proc iterm_point {iterm} {
 }
 
 proc channel_entries {entry_master} {
+  # clock nets kept from crossing a macro inside the macro row. Inside the row only M6 runs east to west over the
+  # macros, and the crossbars fill it, so the global router takes a clock net whose pins lie in two channels of the row
+  # out to the north or south strip and back (run 12's trial: the cell_clk register tree's level-2 net 83 ps and bank
+  # 4's read-return gate net 91 ps later than on estimates). Each group of a net's loads that lies in another channel of
+  # the row than its driver gets a buffer of its own at the channel's end in the nearer strip, so the crossing runs in
+  # the strip and the tree is balanced on the route it gets.
   set block [ord::get_db_block]
   set row [macro_row $block]
   lassign $row y0 y1 intervals

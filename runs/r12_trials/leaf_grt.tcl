@@ -1,6 +1,9 @@
-# experiment: global route as the stage does it (no repair), then the leaf clock nets routed again on M4 to M7
-# in an incremental window, and the clock figures on global-route parasitics before and after
-# env: FLOW_OUT (reads cts.odb), EXP_OUT (writes results), LEAF_MIN (default M4)
+if {![info exists ::env(FLOW_OUT)] || ![info exists ::env(EXP_OUT)]} {
+  puts "usage: FLOW_OUT=DIR EXP_OUT=DIR \[LEAF_MIN=M4\] openroad -exit -no_init [info script]"
+  puts "  run 12's trial: global route as the stage does it (no repair) on FLOW_OUT/cts.odb, then the leaf clock nets"
+  puts "  routed again on LEAF_MIN to M7 in an incremental window, with the clock figures before and after in EXP_OUT"
+  exit 2
+}
 source /work/main/flow/setup.tcl
 read_design cts
 source /work/main/flow/route_layers.tcl

@@ -1,6 +1,10 @@
-# trial script of run 13, run from a scratch folder with the absolute paths it holds (see runs/r13_clock_first_route.rst)
-# trial: the clock nets are globally routed first, alone, and the signal nets then in an incremental window around them
-# env: FLOW_OUT (reads $STAGE.odb, default cts), EXP_OUT, MODE (clock_first or stock)
+if {![info exists ::env(FLOW_OUT)] || ![info exists ::env(EXP_OUT)] || [lsearch {clock_first stock} [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]] < 0} {
+  puts "usage: FLOW_OUT=DIR EXP_OUT=DIR MODE=clock_first|stock \[STAGE=cts\] openroad -exit -no_init [info script]"
+  puts "  run 13's trial, run from a scratch folder with the absolute paths it holds: the clock nets of FLOW_OUT/STAGE.odb"
+  puts "  globally routed first, alone, and the signal nets then in an incremental window around them (MODE=clock_first),"
+  puts "  or all nets together (MODE=stock), with the clock figures in EXP_OUT"
+  exit 2
+}
 source /work/main/flow/setup.tcl
 set stage cts
 if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }

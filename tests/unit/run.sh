@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
-# unit testbenches of the RTL units, each built with Verilator and run once
 set -euo pipefail
+if [ $# -ne 0 ]; then
+  echo "usage: tests/unit/run.sh (no arguments): builds each unit testbench tests/unit/*_tb.sv with Verilator and runs it once"
+  exit 2
+fi
 cd "$(dirname "$0")/../.."
 
 out=build/unit
