@@ -3,7 +3,7 @@ set -uo pipefail
 if [ $# -ne 2 ]; then
   echo "usage: scripts/release.sh COMMIT WORK"
   echo "  clones COMMIT into WORK/checkout with build/ pointing at WORK/build (WORK must not exist yet), runs"
-  echo "  scripts/signoff_all.sh there and then the sign-off command's release bars; each step's log, exit status"
+  echo "  make signoff (scripts/signoff_all.sh) there and then the sign-off command's release bars; each step's log, exit status"
   echo "  and wall time land in WORK"
   exit 2
 fi
@@ -33,7 +33,7 @@ step() {
   return $status
 }
 
-step signoff_all bash scripts/signoff_all.sh
+step signoff_all make signoff
 tail -1 "$work/signoff_all.log"
 cp build/signoff/sar_slice/report.json "$work/report_run.json" 2>/dev/null
 step release signoff run signoff/sar_slice.toml --release -j "${SIGNOFF_JOBS:-6}"
