@@ -112,7 +112,8 @@ puts "ECO: [split_slow_nets 0.85 BUFx6f_ASAP7_75t_L] slow nets split"
 # the margins cover the step that routing every net again makes: on run 09 a round with margins of 0 and 5 ps reached
 # setup -6.4 ps and hold -8.5 ps after the reroute
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# no buffer removal in the incremental window, as in flow/global_route.tcl (GRT-0228 after a removal taken back)
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 5
 report_time "timing repair" $repair_start
 

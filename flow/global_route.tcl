@@ -68,8 +68,11 @@ report_tns
 
 # setup, then hold repair at SS and FF
 # the hold margin covers the step from global route estimates to extracted wires
+# Setup repair removes no buffer in the incremental window: in the first release run a buffer removal that the repair
+# tried and took back (its iteration 160) left one edge's usage below zero, and the next route update stopped with
+# GRT-0228 (usage 65535 at tile 437,153). The same repair with -skip_buffer_removal ran through on the same database.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
