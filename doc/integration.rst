@@ -37,7 +37,7 @@ Pins
 Clocks and resets
 -----------------
 
-core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree, described in the specification's clock-tree section (a three-level trunk from the pin, branches balanced to a target, the memories targeted 20 ps ahead of the registers), adds its insertion delay, which the specification limits to 350 ps at SS. On run 13's routed block (the first one signed off) with extracted parasitics, core_clk reaches its registers and memories at 249.2 to 325.2 ps at SS (register median 289.1 ps, memories 256.9 to 298.0 ps) and 169.6 to 224.2 ps at FF (register median 201.5 ps, memories 178.3 to 205.2 ps), and cell_clk at 179.8 to 246.6 ps at SS (median 222.2 ps) and 113.9 to 168.3 ps at FF (median 139.3 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks, without derate, are 270.5 ps (core_clk) and 205.4 ps (cell_clk) at SS, 215.2 and 155.6 ps at TT, and 187.0 and 130.3 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release run that it takes, since a later run's detailed routing can move these by a few ps. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
+core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree, described in the specification's clock-tree section (a three-level trunk from the pin, branches balanced to a target, the memories targeted 20 ps ahead of the registers), adds its insertion delay, which the specification limits to 350 ps at SS. On the released block (run 14, commit 765da2d) with extracted parasitics, core_clk reaches its registers and memories at 253.6 to 326.3 ps at SS (register median 289.4 ps, memories 253.6 to 295.6 ps) and 171.4 to 224.6 ps at FF (register median 200.7 ps, memories 176.4 to 203.4 ps), and cell_clk at 172.0 to 245.8 ps at SS (median 220.2 ps) and 112.1 to 165.0 ps at FF (median 137.7 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks in run 14, without derate, are 270.2 ps (core_clk) and 202.8 ps (cell_clk) at SS, 215.0 and 153.4 ps at TT, and 186.7 and 128.3 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release run that it takes, since a later run's detailed routing can move these by a few ps. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
 
 Both reset pins are asynchronous, active low, and synchronised inside the block. Each must be held low for at least four cycles of its own clock. Either domain may be reset alone. The first transfer after a reset is accepted once pkt_in_ready rises, about ten cycles after the later of the two domains leaves reset.
 
@@ -73,58 +73,70 @@ The block's constraints are in ``constraints/func.sdc`` and ``constraints/shift.
 Test
 ----
 
-scan_en selects the shift mode, in which both clocks run at 10 ns from the tester and every clock gate is open. Chains 0 to 9 are clocked by core_clk and chains 10 and 11 by cell_clk, so no chain mixes clocks. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage. The chains are 1,569 or 1,570 flops long on core_clk and 2,324 or 2,325 on cell_clk (20,344 scan flops), with scan_in, scan_out and scan_en on the south edge; run 13's final netlist passes the scan shift check (``scripts/scan_shift.sh``) through all twelve, as run 10's did. The clock stage stitches each chain again so that flops on one clock leaf follow each other, so chain order is not a placement order.
+scan_en selects the shift mode, in which both clocks run at 10 ns from the tester and every clock gate is open. Chains 0 to 9 are clocked by core_clk and chains 10 and 11 by cell_clk, so no chain mixes clocks. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage. The chains are 1,569 or 1,570 flops long on core_clk and 2,324 or 2,325 on cell_clk (20,344 scan flops), with scan_in, scan_out and scan_en on the south edge; run 14's final netlist passes the scan shift check (``scripts/scan_shift.sh``) through all twelve, as run 13's did. The clock stage stitches each chain again so that flops on one clock leaf follow each other, so chain order is not a placement order.
 
 Power
 -----
 
-For static IR drop the block is fed from the chip's bumps, which lie over it on a 50 um grid with VDD and VSS alternating, each bump feeding the M9 straps under its 16 um pad. The banks take 4 mW each and the link memories 1.5 mW each at full access. On run 13's final database the block's own static drop is 1.49% on VDD and 1.50% on VSS (10.4 and 10.5 mV of 0.7 V), against the 3% that the specification shares between the block and the chip above its bumps. The sign-off command's workload run gives 118.0 mW at TT for the block in run 13. Its split was read in run 10 (118.9 mW): 65.5 mW in the memories and 14.3 mW in the clock network. Run 13's split was not read.
+For static IR drop the block is fed from the chip's bumps, which lie over it on a 50 um grid with VDD and VSS alternating, each bump feeding the M9 straps under its 16 um pad. The banks take 4 mW each and the link memories 1.5 mW each at full access. On run 14's final database the block's own static drop is 1.49% on each rail (10.4 mV of 0.7 V), against the 3% that the specification shares between the block and the chip above its bumps. The sign-off command's workload run gives 117.8 mW at TT for the block in run 14, split by its power figures into 65.5 mW in the memories, 13.8 mW in the clock network, 18.0 mW in the other sequential cells and 20.5 mW in combinational cells. The four parts add up to the total. The command's internal, switching and leakage figures (60.8, 20.4 and 1.6 mW) do not add up to it, and were not read further.
 
 Hand-off views
 --------------
 
-``make views`` writes the views that chip integration takes from the block into ``build/flow/views``. The layout, netlist, parasitics, constraints and timing models all come from the final database, in which the final stage has given the top-level bus bits their plain names, so the netlist, the LEF and the timing models have the RTL's bus ports (``pkt_in_data[127:0]`` and the others). The views of the release are those of run 10 (commit 7025e78), written by ``make signoff`` in that run; every file in the table below came from that run's final database.
+``make views`` writes the views that chip integration takes from the block into ``build/flow/views``. The layout, netlist, parasitics, constraints and timing models all come from the final database, in which the final stage has given the top-level bus bits their plain names, so the netlist, the LEF and the timing models have the RTL's bus ports (``pkt_in_data[127:0]`` and the others). The views of release 1.0 are those of run 14, the release run (commit 765da2d), written by its ``make signoff`` from its final database on an empty build folder; the sizes in the table are those files' sizes in bytes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 48 26
+   :widths: 24 44 20 12
 
    * - file
      - view
      - corner or mode
+     - bytes
    * - ``sar_slice.gds``
      - layout, streamed from the final DEF by KLayout with the layer map of the platform's technology file (``asap7.lyt``), top cell ``sar_slice``
      - all
+     - 176,757,088
    * - ``sar_slice.lef``
      - abstract with the signal pins, the VDD and VSS pins on the M9 straps, and obstructions over the whole block on M1 to M9
      - all
+     - 92,726
    * - ``sar_slice.v``
      - final netlist
      - all
+     - 35,747,091
    * - ``sar_slice.spef``
      - parasitics extracted from the routed wires with the rules of the kit (``rcx_patterns.rules``)
      - one extraction for all corners
+     - 182,776,593
    * - ``sar_slice_ss.lib``
      - timing model
      - SS (0.63 V, 100 C), func
+     - 474,952
    * - ``sar_slice_tt.lib``
      - timing model
      - TT (0.70 V, 25 C), func
+     - 474,596
    * - ``sar_slice_ff.lib``
      - timing model
      - FF (0.77 V, 0 C), func
+     - 474,220
    * - ``sar_slice_func.sdc``
      - constraints
      - func
+     - 253,352
    * - ``sar_slice_shift.sdc``
      - constraints
      - shift
+     - 242,249
    * - ``allowed.txt``
      - restricted cell list, one cell a line
      - all
+     - 6,707
    * - ``cell_list.py``
      - script that generates the cell list
      - all
+     - 3,147
 
 Each SDC is the constraint file of its mode as the timer reads it on the final database with the extracted parasitics at SS, TT and FF, written back by the timer. It holds plain SDC commands in ps and fF with no variable or procedure, so it can be read without any script of the project. Port delays refer to the clock pin of one register (``-reference_pin``), the one whose clock arrival lies nearest the mean arrival of its clock at the three corners, so that the chip times its side of each port against the same point. Those pins are named as in the flat final netlist.
 
@@ -143,7 +155,7 @@ The script also writes ``cells/dont_use.txt``, the removed cells as a dont-use l
 
 ``make views`` first rebuilds any stage that is out of date. For a folder that already holds the final files of a run (``final.odb``, ``final.v``, ``final.spef``, ``final.gds`` and ``cells/allowed.txt``), ``make views VIEWS_ONLY=1 FLOW_DIR=FOLDER`` writes the views from those files and rebuilds nothing.
 
-Run 13, the first run that the sign-off command passes, wrote the views with ``make views`` from its final database (after the ECO and the ECO pass); they were not read back by a check in that run, and they are not released: the last release run is run 10, whose views carry the misses that its record lists. Run 08 has no ECO database, so its final database is the routed one (``make final FINAL_FROM=route``). Views written from it are not signed off and carry the misses that the README lists. Timed from its views alone (``sar_slice.v``, ``sar_slice.spef`` and ``sar_slice_func.sdc`` with the Liberty of the kit, one corner a session), run 08 gives the same worst slack as the sign-off command: setup -19.1 ps at SS and hold -28.3 ps at FF.
+Run 14, the release run, wrote the released views with ``make views`` from its final database (after the ECO and the ECO pass), inside its ``make signoff``. They were not read back by a check in that run: the sign-off command judges the final database, GDS and netlist that the views are copied or written from, and no run has yet timed the block from the timing models alone. Views of earlier runs (08, 10 and 13) are not released.
 
 Known limits
 ------------

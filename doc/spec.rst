@@ -256,13 +256,13 @@ core_clk enters at the northeast corner and must reach the packet-side flops at 
 - Balancing. The builder's latency buffers are removed. The flow then moves each branch (a clock gate, a memory's buffer, or a buffer that drives only sinks) to the tree net whose arrival, with the spur added, comes nearest the target. Targets are on placement estimates at M5 resistance at SS: 315 ps for core_clk and 205 ps for cell_clk, with 25 ps of tolerance, and 20 ps earlier for the memories.
 - Routing. The global route stage routes the clock nets first and alone, and the signal nets after them in an incremental window (below). The ECO pass's clock step then reads the skew on extracted parasitics at SS: while a clock's skew is over 76 ps, it moves the clock cells above the earliest sink to a slower threshold flavour, keeping the wires, as long as each swap lowers the skew and leaves the net's slew at 55 ps or less.
 
-The insertion and skew budgets follow from these levels and the kit's measured delays (next paragraphs): at SS about 316 ps from the pin to the farthest west register, 25 ps of branch tolerance and 30 ps of spread inside a branch in the 80 ps window. Run 13's routed tree reads 325.2 ps of insertion and 76.0 ps of core skew at SS (54.6 ps at FF), and 66.9 ps of cell skew (54.4 ps at FF).
+The insertion and skew budgets follow from these levels and the kit's measured delays (next paragraphs): at SS about 316 ps from the pin to the farthest west register, 25 ps of branch tolerance and 30 ps of spread inside a branch in the 80 ps window. The released tree (run 14) reads 326.3 ps of insertion and 72.7 ps of core skew at SS (53.2 ps at FF), and 73.7 ps of cell skew (52.8 ps at FF), on extracted parasitics; before the ECO pass's clock step the core skew was 81.5 ps at SS.
 
-The banks. The memories' target is 20 ps ahead of the registers' so that their 50 ps input hold and their read path have room. On run 13's routed block the memories' clock pins see 256.9 to 298.0 ps at SS against a register median of 289.1 ps, so they lie from 32.2 ps ahead of it to 8.9 ps after it, and 178.3 to 205.2 ps at FF against 201.5 ps. The tree does not hold each bank ahead of the flops that drive it: bank 5's clock arrives at 198.5 ps at FF, 41 ps after the RX writer's registers that drive its write data. The memories' 50 ps input hold is then met by the hold buffers that the global route stage and the ECO put on those paths, and is checked at every corner with the rest of hold timing, where bank 5's write data is run 13's worst hold path at FF (+1.1 ps, ``doc/critical_paths.rst``).
+The banks. The memories' target is 20 ps ahead of the registers' so that their 50 ps input hold and their read path have room. On the released block (run 14) the memories' clock pins see 253.6 to 295.6 ps at SS against a register median of 289.4 ps, so they lie from 35.8 ps ahead of it to 6.2 ps after it, and 176.4 to 203.4 ps at FF against 200.7 ps. The tree does not hold each bank ahead of the flops that drive it: bank 5's clock arrives at 195.9 ps at FF, 37 ps after the RX writer's registers that drive its write data. The memories' 50 ps input hold is met by the write-data logic's own delay and by the hold buffers that the flow's hold repairs put where needed, and it is checked at every corner with the rest of hold timing, where bank 5's write data is run 14's worst hold path at FF (+8.0 ps; run 13: +1.1 ps; ``doc/critical_paths.rst``).
 
 The double-width trunk cannot be drawn with this kit, because every routing layer's width table goes from the minimum width straight to five times it, and junctions on a double-width wire break the rectangle-only rule. The trunk nets keep double spacing at the minimum width.
 
-The insertion budget at SS follows from the kit's measured delays. A BUFx12f stage with 107 um of trunk wire takes about 47 ps (about 0.45 ps/um), the pin buffer 20 ps, a local buffer stage 23 to 33 ps and an ICGx4 57 ps. The farthest west register lies about 430 um of wire and eight stages from the pin, which takes about 316 ps and leaves about 34 ps for the spread of the tree below the 350 ps limit. The global router's detours on long clock nets add 20 to 40 ps, so the limit holds with no margin on this die. The clock stage balances each branch's median arrival to within 25 ps of a target on placement estimates at M5 resistance (315 ps for core_clk, 205 ps for cell_clk), which leaves 30 ps of the 80 ps window for the spread inside a branch. The step from those estimates to routed wires was larger than that up to run 12, because the signals took M6 over the macro row first (below). With the clock nets routed first, run 13's routed tree reads 325.2 ps of insertion and 76.0 ps of core skew at SS, the last 4 ps after the ECO pass's clock step (a slower flavour for the clock buffers above the earliest registers while the skew is over 76 ps).
+The insertion budget at SS follows from the kit's measured delays. A BUFx12f stage with 107 um of trunk wire takes about 47 ps (about 0.45 ps/um), the pin buffer 20 ps, a local buffer stage 23 to 33 ps and an ICGx4 57 ps. The farthest west register lies about 430 um of wire and eight stages from the pin, which takes about 316 ps and leaves about 34 ps for the spread of the tree below the 350 ps limit. The global router's detours on long clock nets add 20 to 40 ps, so the limit holds with no margin on this die. The clock stage balances each branch's median arrival to within 25 ps of a target on placement estimates at M5 resistance (315 ps for core_clk, 205 ps for cell_clk), which leaves 30 ps of the 80 ps window for the spread inside a branch. The step from those estimates to routed wires was larger than that up to run 12, because the signals took M6 over the macro row first (below). With the clock nets routed first, the released tree reads 326.3 ps of insertion and 72.7 ps of core skew at SS, the last 8.8 ps after the ECO pass's clock step (a slower flavour for the clock buffers above the earliest registers while the skew is over 76 ps).
 
 Three rules of the clock stage follow from run 09's routed reports:
 

@@ -150,3 +150,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0 router markers; DRC passes on the windows that the deck ran
      - 85,007 cells final
+   * - `14 <r14_release.rst>`_
+     - 765da2d
+     - release 1.0: scripts/release.sh on a fresh clone and an empty build folder (make signoff, then the release bars); a first attempt at 0335244 stopped at global route (GRT-0228)
+     - +6.0 (sign-off command)
+     - 0
+     - +8.0
+     - 0
+     - 0 router markers; DRC passes on the windows that the deck ran
+     - 84,792 cells final
