@@ -35,6 +35,7 @@ ci:
 	bash .ci/checks.sh
 
 signoff:
+	bash scripts/install_tools.sh
 	bash scripts/signoff_all.sh
 
 clean:

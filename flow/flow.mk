@@ -135,7 +135,7 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/sums/final
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 
 # the technology file's LEF paths count from the DEF's folder, so it is written for that folder
-$(FLOW_DIR)/sums/gds: $(FLOW_DIR)/final.def FORCE
+$(FLOW_DIR)/sums/gds: $(FLOW_DIR)/final.def scripts/gds_dates.py FORCE
 	$(input_sums)
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/sums/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -152,6 +152,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/sums/gds
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1)
 	@if grep -q "ERROR" $(FLOW_DIR)/logs/gds.log; then grep "ERROR" $(FLOW_DIR)/logs/gds.log | head; rm -f $@; exit 1; fi
+	# the stream writer stamps the time of writing into the library and each structure; at zero, two builds' GDS compare
+	python3 scripts/gds_dates.py $@ || (rm -f $@; exit 1)
+
+# SHA-256 of each stage's result, so that two builds of one commit, or a rebuild and a release record, can be compared
+DIGEST_FILES := synth.v floorplan.odb pdn.odb scan.odb place.odb cts.odb global_route.odb route.odb eco.odb eco_pass.odb \
+	final.odb final.def final.v final.spef final.gds
+.PHONY: digests
+digests:
+	$(call need,$(addprefix $(FLOW_DIR)/,$(DIGEST_FILES)))
+	@mkdir -p $(FLOW_DIR)/reports
+	cd $(FLOW_DIR) && sha256sum $(DIGEST_FILES) | tee reports/digests.txt
 
 # the list check on the synthesised, placed, routed and final netlists
 check-cells:

@@ -168,7 +168,9 @@ proc reorder_scan_chains {chains} {
 
   # buffers left without loads on the old links
   set removed 0
-  set candidates [lsort -unique $::scan_link_buffers]
+  # the candidates go in the order of their names: sorted as handles they followed the heap addresses, so the deleted
+  # instances' ids were reused in another order by each run and every later stage saw the nets in another order
+  set candidates [lmap entry [lsort -unique -index 0 [lmap inst $::scan_link_buffers {list [$inst getName] $inst}]] {lindex $entry 1}]
   set again 1
   while {$again} {
     set again 0
@@ -188,5 +190,5 @@ proc reorder_scan_chains {chains} {
     }
     set candidates $kept
   }
-  puts "scan link buffers removed: $removed of [llength [lsort -unique $::scan_link_buffers]]"
+  puts "scan link buffers removed: $removed of [llength [lsort -unique [lmap inst $::scan_link_buffers {$inst getName}]]]"
 }

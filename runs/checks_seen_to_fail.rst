@@ -85,3 +85,9 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - the missing-database guard of ``read_design`` in ``flow/setup.tcl``
      - an empty flow folder, read by ``scripts/clock_wire_delay.tcl`` and ``scripts/congestion_map.tcl`` (under ``-gui``)
      - ``clock wire delay FAIL: /tmp/emptyflow/global_route.odb is missing: build the stage first`` and ``[ERROR GUI-0070] /tmp/emptyflow/global_route.odb is missing: build the stage first``, exit 1
+   * - ``scripts/gds_dates.py``
+     - the first 1,000 bytes of run 14's final DEF under a ``.gds`` name, and run 14's final GDS cut off after 100,000 bytes
+     - ``gds_dates: ...: not a GDS stream: the first record is not HEADER`` and ``gds_dates: ...: bad record length 44 at byte 99988``, exit 1, file left as it was
+   * - the missing-file guard of ``make digests``
+     - an empty flow folder (``FLOW_DIR=/tmp/emptyflow``)
+     - ``digests: /tmp/emptyflow/synth.v is missing; build it first (make final THREADS=4)``, exit 2

@@ -16,6 +16,7 @@ run() {
 
 run make final THREADS="$threads"
 run make views THREADS="$threads"
+run make digests THREADS="$threads"
 
 # the own checks read the final files and rebuild no stage, so they run beside the sign-off command, each into a log
 checks=build/own_checks
