@@ -91,3 +91,6 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - the missing-file guard of ``make digests``
      - an empty flow folder (``FLOW_DIR=/tmp/emptyflow``)
      - ``digests: /tmp/emptyflow/synth.v is missing; build it first (make final THREADS=4)``, exit 2
+   * - ``scripts/db_order.tcl``
+     - a database path that does not exist, and ``ORDER=foo``
+     - ``db_order FAIL: /tmp/none.odb is missing or empty`` and ``db_order FAIL: ORDER is foo, not ids or names``, exit 1
