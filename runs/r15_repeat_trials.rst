@@ -147,12 +147,119 @@ core_clk skew 69.6 ps at SS and 53.4 ps at FF, insertion up to 326.2 ps, and cel
 global-route database, read the same way, gave the same five figures, since the clock nets are routed alone before the
 signals and their routes did not move.
 
+Release run: the first build of 5081fbc
+---------------------------------------
+
+``scripts/release.sh 5081fbc /var/cache/durgan-sar/r15`` started at 20:33 UTC on a fresh clone with an empty build
+folder. Beside it, a second fresh clone of the same commit with its own empty folder ran ``make global_route``
+(20:47 to 21:12). Both wrote byte-identical files from synthesis to global route, and equal to the trials above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - SHA-256 in the release run (the second clone: the same up to ``global_route.odb``)
+   * - ``synth.v``
+     - ``6005aa8fb2e0ec989f8cbdfde18b2e769979648b75642b3a4d01b4720ef9c348``
+   * - ``floorplan.odb``
+     - ``0364db9a751c5dbe920143507c850a3470c4e338b94cf73c170736c6c0eb2768``
+   * - ``pdn.odb``
+     - ``295e3e68402031530f5854766dfe6ae473d1999a267b870b7613c469c1207d14``
+   * - ``scan.odb``
+     - ``f2d8f544908d10058d7756ded6a32dfedf810518617b4e483928480554d81197``
+   * - ``place.odb``
+     - ``ceb2bb921b44594d37d7a920e39a4e6a54616faf07a18c9580ed9addac5f4bc3``
+   * - ``cts.odb``
+     - ``1d63621d90bbe36d3377844a47b197df239ffa0cb78a8aee939b705a0d0be296``
+   * - ``global_route.odb``
+     - ``0ff443c613317ae3d850282863bddf7f57ba90af219a566483e182b7c94a7f44``
+   * - ``route.odb``
+     - ``5ae23d582ff6bdcc0015d8f775259ec781c236288777423f4dfa763a372db1d6`` (release run only)
+   * - ``eco.odb``
+     - ``94cd33abbdce3ce2e66fbc5e355eae4d9386780650a902f83d52d5002b284b1b`` (release run only)
+   * - ``eco_pass.odb``
+     - ``ffeb4d3c64ac6387a3876a78eac58d0b8685ae4affba02bc8c3d979e27ae9104`` (release run only)
+   * - ``final.odb``
+     - ``b3d24527e538ced9adfd14ec7977e9d9d839d697e897ec0b99492708986c7c91`` (release run only)
+   * - ``final.def``
+     - ``4c4af5dfebc275fd168a5310f067a42f361b16560e0114b696fb25edfa7f34d2`` (release run only)
+   * - ``final.v``
+     - ``7986b4c8f1f18e10aa8fb2ea39edcd6e16f7d26f20103c5d997937b1ab199c0c`` (release run only)
+   * - ``final.spef``
+     - ``5c0eaca105e72887813062b779f7e815f9ac91991d462dd6a36f066bfbbe5ff9`` (release run only)
+   * - ``final.gds``
+     - ``8b287bb598fc677962633637b29fb4d2b1ac9b8f769347841c4b2ff196305166`` (release run only; dates at zero)
+
+These were taken with ``sha256sum`` on the release folder once its final stage had ended, the same command that
+``make digests`` runs after the views.
+
+The release run's stages, with the flow's own slack (setup at SS, hold at FF) on its own parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - stage
+     - minutes
+     - release run of 5081fbc (run 14's figures in brackets where they moved)
+   * - synthesis to placement
+     - 14
+     - 70,528 synthesised cells; setup +2.47 ps after placement
+   * - clock stage
+     - 6
+     - 7 trunk nets, 3,504 hold buffers, setup +2.01 ps, hold +8.86 ps on estimates
+   * - global route
+     - 7
+     - no overflow; before repair setup -185.46 ps (TNS -6,716.60 ps), hold -5.67 ps (-185.84, -6,313.10, -5.67);
+       5 buffers, 91 cells resized, 3 pin swaps, 1 clone and 168 hold buffers (none): setup +1.09 ps, hold +9.57 ps
+       (+0.48, +9.06)
+   * - detailed routing
+     - 93
+     - design repair 417 buffers on 280 nets, 42 resized (303, 39); routing 86.1 minutes at 8 threads, peak 41.0 GB,
+       markers per iteration ``39570 6359 4658 222 18 8 8 0`` (``37073 5842 3817 186 1 0``). Its first two iterations ran
+       beside the second clone's first stages and a CI run, so the minutes are not comparable with run 14's 61.8.
+       On extracted parasitics (the ECO stage's first report) setup -47.79 ps (TNS -1,102.0 ps), hold -2.15 ps (-54.52,
+       -902.0, -8.23)
+   * - ECO
+     - 91
+     - 1,222 hold buffers (1,210); 1,518 cells added, moved or changed, 3,014 nets touched (8 clock nets); 81,955 signal
+       nets routed again in 82.0 minutes, peak 42.4 GB, markers ``38735 5926 4292 171 9 5 5 0``; after routing setup +1.15
+       ps and hold +7.92 ps; the threshold pass made 7 cells on the RX FIFO's write data faster: setup +5.71 ps
+   * - ECO pass
+     - 5
+     - setup +5.71 ps, hold +7.92 ps. The clock step read core_clk skew 81.2 ps at SS (81.5) and moved the same four
+       branch buffers under the segmenter's context gates 2 and 3 from SLVT to LVT and then to RVT, eight steps: 71.2 ps
+       (72.7). cell_clk read 71.5 ps (73.7) and was left alone
+   * - final, GDS
+     - 3
+     - setup +5.71 ps, TNS 0, hold +7.92 ps; 84,879 cells in the final database (84,792)
+
+.. image:: r15_clock_upper.png
+   :width: 600
+
+The release run's final database: the macros, the placed cells as grey density and the upper five levels of both
+clock trees (``scripts/clock_dump.tcl`` and ``scripts/clock_png.py``, the commands of ``make pictures``, run with their
+output in a folder of their own while the release run wrote its views).
+
+.. image:: r15_clock_tree.png
+   :width: 900
+
+The same database: every level of both clock trees.
+
+At the time this record was written the release run was writing its views; the sign-off command, the own checks and
+the release bars had not run, so this record holds no sign-off figure of run 15. The README's status table keeps
+run 14's.
+
 What failed or stays open
 -------------------------
 
 - Stage trials from one input for detailed routing, the ECO, the ECO pass and the final stage were not run: a
   detailed route needs about 41 GB, so two cannot run side by side, and one after another they would not have ended
   in this session beside the release run.
+- The second build of 5081fbc stopped after the global route stage, since its detailed route could not run beside
+  the release run's. Whether ``route.odb`` and everything after it repeat, and so whether the final DEF and GDS above
+  are what ``make final`` rebuilds, is open until a second full build is compared with the digests above.
 - The trials ran on one machine kind only. The issue's clean rebuild ran elsewhere; its clock-stage digest differs
   from both runs here, which the cause above explains without a machine difference, but a machine difference was not
   ruled out for the later stages.
