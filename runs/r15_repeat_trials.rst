@@ -191,8 +191,8 @@ folder. Beside it, a second fresh clone of the same commit with its own empty fo
    * - ``final.gds``
      - ``8b287bb598fc677962633637b29fb4d2b1ac9b8f769347841c4b2ff196305166`` (release run only; dates at zero)
 
-These were taken with ``sha256sum`` on the release folder once its final stage had ended, the same command that
-``make digests`` runs after the views.
+These were taken with ``sha256sum`` on the release folder once its final stage had ended. The release run's own
+``make digests``, after the views, then wrote the same fifteen lines into ``build/flow/reports/digests.txt``.
 
 The release run's stages, with the flow's own slack (setup at SS, hold at FF) on its own parasitics:
 
