@@ -161,7 +161,7 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 84,792 cells final
    * - `15 <r15_repeat_trials.rst>`_
      - 5081fbc
-     - repeat trials of the clock and global route stages (cause: the scan link buffers' removal order), then scripts/release.sh of 5081fbc on a fresh clone, with a second clone built to global route beside it; sign-off had not run when the record was written
+     - repeat trials of the clock and global route stages (cause: the scan link buffers' removal order), then scripts/release.sh of 5081fbc on a fresh clone, with a second clone built to global route beside it; make signoff gave SIGNOFF PASS (28 passed) with every own check passing; the release bars did not finish
      - +5.7 (flow's own)
      - 0
      - +7.9 (flow's own)

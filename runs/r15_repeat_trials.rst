@@ -247,9 +247,13 @@ output in a folder of their own while the release run wrote its views).
 
 The same database: every level of both clock trees.
 
-At the time this record was written the release run was writing its views; the sign-off command, the own checks and
-the release bars had not run, so this record holds no sign-off figure of run 15. The README's status table keeps
-run 14's.
+``make signoff`` in the release run ended after 262 minutes with ``SIGNOFF PASS sar_slice: 28 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults``, and every own check had exit status 0 (cells, floorplan, clock, scan
+shift, reset X, the model's tests, the unit testbenches, the Murphi models). The own clock check on the final database
+read core_clk skew 71.2 ps at SS and 53.3 ps at FF, insertion up to 326.0 ps, and cell_clk skew 71.5 and 53.3 ps. The
+sign-off command's figures were not read into this record. The release bars were still running when this record
+landed, and the session's stop ends them, so run 15 has no release verdict. The README's status table keeps run 14's
+figures.
 
 What failed or stays open
 -------------------------
