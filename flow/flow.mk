@@ -155,14 +155,31 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/sums/gds
 	# the stream writer stamps the time of writing into the library and each structure; at zero, two builds' GDS compare
 	python3 scripts/gds_dates.py $@ || (rm -f $@; exit 1)
 
-# SHA-256 of each stage's result, so that two builds of one commit, or a rebuild and a release record, can be compared
+# SHA-256 of each stage's result, so that two builds of one commit, or a rebuild and a release record, can be compared;
+# the SPEF's *DATE line holds the time of writing, so a last line gives the sum of the SPEF without that line
 DIGEST_FILES := synth.v floorplan.odb pdn.odb scan.odb place.odb cts.odb global_route.odb route.odb eco.odb eco_pass.odb \
 	final.odb final.def final.v final.spef final.gds
+DIGEST_LIST = cd $(FLOW_DIR) && sha256sum $(DIGEST_FILES) && \
+	printf '%s  final.spef without its *DATE line\n' "$$(grep -v '^\*DATE ' final.spef | sha256sum | cut -c1-64)"
 .PHONY: digests
 digests:
 	$(call need,$(addprefix $(FLOW_DIR)/,$(DIGEST_FILES)))
 	@mkdir -p $(FLOW_DIR)/reports
-	cd $(FLOW_DIR) && sha256sum $(DIGEST_FILES) | tee reports/digests.txt
+	($(DIGEST_LIST)) > $(FLOW_DIR)/reports/digests.txt
+	cat $(FLOW_DIR)/reports/digests.txt
+
+# compares the list that make digests writes with a committed one (release 1.0.1's by default), line for line, and
+# fails on any sum, file or line that differs; the dated SPEF's own line is left out on both sides, since it never
+# repeats, and its sum without the date is compared instead
+DIGESTS_REF ?= runs/r16_digests.txt
+.PHONY: compare-digests
+compare-digests:
+	$(call need,$(DIGESTS_REF) $(addprefix $(FLOW_DIR)/,$(DIGEST_FILES)))
+	@mkdir -p $(FLOW_DIR)/reports
+	($(DIGEST_LIST)) | grep -v '  final\.spef$$' > $(FLOW_DIR)/reports/digests_now.txt
+	grep -v '^#' $(DIGESTS_REF) | grep -v '  final\.spef$$' > $(FLOW_DIR)/reports/digests_ref.txt
+	diff $(FLOW_DIR)/reports/digests_ref.txt $(FLOW_DIR)/reports/digests_now.txt && \
+	  echo "compare-digests PASS: $$(grep -c . $(FLOW_DIR)/reports/digests_now.txt) lines equal to $(DIGESTS_REF)"
 
 # the list check on the synthesised, placed, routed and final netlists
 check-cells:

@@ -94,3 +94,6 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - ``scripts/db_order.tcl``
      - a database path that does not exist, and ``ORDER=foo``
      - ``db_order FAIL: /tmp/none.odb is missing or empty`` and ``db_order FAIL: ORDER is foo, not ids or names``, exit 1
+   * - ``make compare-digests``
+     - run 15's stage results (linked into a folder of their own) against release 1.0.1's list with one hex digit of ``floorplan.odb`` changed, with the ``final.gds`` line left out, with the SPEF's line without its date left out, with a line for another file added, and an empty list; and an empty flow folder
+     - ``diff`` printed the changed, missing or extra line each time (``< f364db9a...  floorplan.odb`` / ``> 0364db9a...  floorplan.odb``, ``> 8b287bb5...  final.gds``, ``> 85154652...  final.spef without its *DATE line``, ``< 0000...  other.txt``), the empty list and folder ``compare-digests: ... is missing; build it first (make final THREADS=4)``; exit 2 each time
