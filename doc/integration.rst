@@ -37,7 +37,7 @@ Pins
 Clocks and resets
 -----------------
 
-core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree, described in the specification's clock-tree section (a three-level trunk from the pin, branches balanced to a target, the memories targeted 20 ps ahead of the registers), adds its insertion delay, which the specification limits to 350 ps at SS. On the released block (run 14, commit 765da2d) with extracted parasitics, core_clk reaches its registers and memories at 253.6 to 326.3 ps at SS (register median 289.4 ps, memories 253.6 to 295.6 ps) and 171.4 to 224.6 ps at FF (register median 200.7 ps, memories 176.4 to 203.4 ps), and cell_clk at 172.0 to 245.8 ps at SS (median 220.2 ps) and 112.1 to 165.0 ps at FF (median 137.7 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks in run 14, without derate, are 270.2 ps (core_clk) and 202.8 ps (cell_clk) at SS, 215.0 and 153.4 ps at TT, and 186.7 and 128.3 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release run that it takes, since a later run's detailed routing can move these by a few ps. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
+core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree, described in the specification's clock-tree section (a three-level trunk from the pin, branches balanced to a target, the memories targeted 20 ps ahead of the registers), adds its insertion delay, which the specification limits to 350 ps at SS. On the released block (release 1.0.1: run 16, commit 5081fbc) with extracted parasitics, core_clk reaches its registers and memories at 254.8 to 326.0 ps at SS (register median 288.8 ps, memories 255.8 to 298.5 ps) and 171.3 to 224.6 ps at FF (register median 200.7 ps, memories 178.2 to 205.8 ps), and cell_clk at 177.8 to 249.3 ps at SS (median 223.2 ps) and 114.6 to 167.8 ps at FF (median 140.0 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks in run 16, without derate, are 269.9 ps (core_clk) and 205.9 ps (cell_clk) at SS, 214.8 and 156.1 ps at TT, and 186.5 and 130.7 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release that it takes. Since release 1.0.1 the build repeats, so a rebuild of its commit gives the same arrivals; a later change to the layout moves them. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
 
 Both reset pins are asynchronous, active low, and synchronised inside the block. Each must be held low for at least four cycles of its own clock. Either domain may be reset alone. The first transfer after a reset is accepted once pkt_in_ready rises, about ten cycles after the later of the two domains leaves reset.
 
@@ -73,17 +73,17 @@ The block's constraints are in ``constraints/func.sdc`` and ``constraints/shift.
 Test
 ----
 
-scan_en selects the shift mode, in which both clocks run at 10 ns from the tester and every clock gate is open. Chains 0 to 9 are clocked by core_clk and chains 10 and 11 by cell_clk, so no chain mixes clocks. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage. The chains are 1,569 or 1,570 flops long on core_clk and 2,324 or 2,325 on cell_clk (20,344 scan flops), with scan_in, scan_out and scan_en on the south edge; run 14's final netlist passes the scan shift check (``scripts/scan_shift.sh``) through all twelve, as run 13's did. The clock stage stitches each chain again so that flops on one clock leaf follow each other, so chain order is not a placement order.
+scan_en selects the shift mode, in which both clocks run at 10 ns from the tester and every clock gate is open. Chains 0 to 9 are clocked by core_clk and chains 10 and 11 by cell_clk, so no chain mixes clocks. ASAP7's scan flop has only an inverted output, so a chain inverts at every stage. The chains are 1,569 or 1,570 flops long on core_clk and 2,324 or 2,325 on cell_clk (20,344 scan flops), with scan_in, scan_out and scan_en on the south edge; run 16's final netlist passes the scan shift check (``scripts/scan_shift.sh``) through all twelve, as run 14's did. The clock stage stitches each chain again so that flops on one clock leaf follow each other, so chain order is not a placement order.
 
 Power
 -----
 
-For static IR drop the block is fed from the chip's bumps, which lie over it on a 50 um grid with VDD and VSS alternating, each bump feeding the M9 straps under its 16 um pad. The banks take 4 mW each and the link memories 1.5 mW each at full access. On run 14's final database the block's own static drop is 1.49% on each rail (10.4 mV of 0.7 V), against the 3% that the specification shares between the block and the chip above its bumps. The sign-off command's workload run gives 117.8 mW at TT for the block in run 14, split by its power figures into 65.5 mW in the memories, 13.8 mW in the clock network, 18.0 mW in the other sequential cells and 20.5 mW in combinational cells. The four parts add up to the total. The command's internal, switching and leakage figures (60.8, 20.4 and 1.6 mW) do not add up to it, and were not read further.
+For static IR drop the block is fed from the chip's bumps, which lie over it on a 50 um grid with VDD and VSS alternating, each bump feeding the M9 straps under its 16 um pad. The banks take 4 mW each and the link memories 1.5 mW each at full access. On run 16's final database the block's own static drop is 1.49% on VDD (10.4 mV of 0.7 V) and 1.47% on VSS (10.3 mV), against the 3% that the specification shares between the block and the chip above its bumps. The sign-off command's workload run gives 117.9 mW at TT for the block in run 16, split by its power figures into 65.5 mW in the memories, 13.8 mW in the clock network, 18.0 mW in the other sequential cells and 20.6 mW in combinational cells. The four parts add up to the total. The command's internal, switching and leakage figures (60.9, 20.5 and 1.6 mW) do not add up to it, and were not read further.
 
 Hand-off views
 --------------
 
-``make views`` writes the views that chip integration takes from the block into ``build/flow/views``. The layout, netlist, parasitics, constraints and timing models all come from the final database, in which the final stage has given the top-level bus bits their plain names, so the netlist, the LEF and the timing models have the RTL's bus ports (``pkt_in_data[127:0]`` and the others). The views of release 1.0 are those of run 14, the release run (commit 765da2d), written by its ``make signoff`` from its final database on an empty build folder; the sizes in the table are those files' sizes in bytes.
+``make views`` writes the views that chip integration takes from the block into ``build/flow/views``. The layout, netlist, parasitics, constraints and timing models all come from the final database, in which the final stage has given the top-level bus bits their plain names, so the netlist, the LEF and the timing models have the RTL's bus ports (``pkt_in_data[127:0]`` and the others). The views of release 1.0.1 are those of run 16, the release run (commit 5081fbc), written by its ``make signoff`` from its final database on an empty build folder; the sizes in the table are those files' sizes in bytes. The small ones (the LEF, the three timing models, the two SDCs and ``allowed.txt``) are also committed in ``views/``, and every full sign-off run compares them with the views that ``make views`` has just written (the sign-off command's rebuilt check: the LEF, SDCs and list byte for byte, the timing models within 1%). The GDS, netlist and SPEF are too large to commit; their SHA-256 in the README and in the run record serve the same end.
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +94,9 @@ Hand-off views
      - corner or mode
      - bytes
    * - ``sar_slice.gds``
-     - layout, streamed from the final DEF by KLayout with the layer map of the platform's technology file (``asap7.lyt``), top cell ``sar_slice``
+     - layout, streamed from the final DEF by KLayout with the layer map of the platform's technology file (``asap7.lyt``), top cell ``sar_slice``, library and structure dates at zero
      - all
-     - 176,757,088
+     - 178,322,236
    * - ``sar_slice.lef``
      - abstract with the signal pins, the VDD and VSS pins on the M9 straps, and obstructions over the whole block on M1 to M9
      - all
@@ -104,31 +104,31 @@ Hand-off views
    * - ``sar_slice.v``
      - final netlist
      - all
-     - 35,747,091
+     - 35,747,442
    * - ``sar_slice.spef``
-     - parasitics extracted from the routed wires with the rules of the kit (``rcx_patterns.rules``)
+     - parasitics extracted from the routed wires with the rules of the kit (``rcx_patterns.rules``); its ``*DATE`` header line holds the time of writing
      - one extraction for all corners
-     - 182,776,593
+     - 185,513,504
    * - ``sar_slice_ss.lib``
      - timing model
      - SS (0.63 V, 100 C), func
-     - 474,952
+     - 474,956
    * - ``sar_slice_tt.lib``
      - timing model
      - TT (0.70 V, 25 C), func
-     - 474,596
+     - 474,600
    * - ``sar_slice_ff.lib``
      - timing model
      - FF (0.77 V, 0 C), func
-     - 474,220
+     - 474,224
    * - ``sar_slice_func.sdc``
      - constraints
      - func
-     - 253,352
+     - 264,524
    * - ``sar_slice_shift.sdc``
      - constraints
      - shift
-     - 242,249
+     - 235,739
    * - ``allowed.txt``
      - restricted cell list, one cell a line
      - all
@@ -155,7 +155,7 @@ The script also writes ``cells/dont_use.txt``, the removed cells as a dont-use l
 
 ``make views`` first rebuilds any stage that is out of date. For a folder that already holds the final files of a run (``final.odb``, ``final.v``, ``final.spef``, ``final.gds`` and ``cells/allowed.txt``), ``make views VIEWS_ONLY=1 FLOW_DIR=FOLDER`` writes the views from those files and rebuilds nothing.
 
-Run 14, the release run, wrote the released views with ``make views`` from its final database (after the ECO and the ECO pass), inside its ``make signoff``. They were not read back by a check in that run: the sign-off command judges the final database, GDS and netlist that the views are copied or written from, and no run has yet timed the block from the timing models alone. Views of earlier runs (08, 10 and 13) are not released.
+Run 16, the release run, wrote the released views with ``make views`` from its final database (after the ECO and the ECO pass), inside its ``make signoff``. The sign-off command judges the final database, GDS and netlist that the views are copied or written from. The committed views were compared by the rebuilt check with those that run 15, the first build of the same commit, wrote on its own empty folder, and all seven were equal (``runs/r16_release.rst``). No run has yet timed the block from the timing models alone. Release 1.0 (run 14, commit 765da2d) is replaced by release 1.0.1; its layout does not rebuild from its commit. Views of earlier runs (08, 10, 13 and 14) are not released.
 
 Known limits
 ------------

@@ -168,3 +168,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0 router markers after the ECO's reroute (flow's own count)
      - 84,879 cells final
+   * - `16 <r16_release.rst>`_
+     - 5081fbc
+     - release 1.0.1: scripts/release.sh on a fresh clone and an empty build folder (make signoff, then the release bars), the second full build of 5081fbc; every stage's result byte-identical to run 15's (the SPEF apart from its date line)
+     - +4.9 (sign-off command)
+     - 0
+     - +7.9
+     - 0
+     - 0 router markers; DRC passes on the windows that the deck ran
+     - 84,880 cells final

@@ -27,16 +27,16 @@ sar_slice,bench_tx_vector_cells,205
 sar_slice,bench_tx_vector_packets,11
 sar_slice,bench_window_cycles,15001
 sar_slice,bench_xoff_busy,1
-sar_slice,cell_area_um2,14317.8
+sar_slice,cell_area_um2,14340.9
 sar_slice,core_area_um2,45771.1
 sar_slice,die_area_um2,46818
 sar_slice,excepted_endpoints,1340
 sar_slice,exceptions,8
-sar_slice,hold_slack_ns,0.00797
+sar_slice,hold_slack_ns,0.00792
 sar_slice,max_delays_ns,0.9
 sar_slice,period_ns,0.943
-sar_slice,power_mw,117.835
-sar_slice,setup_slack_ns,0.005988
+sar_slice,power_mw,117.942
+sar_slice,setup_slack_ns,0.004852
 sar_slice,synth_cells,70528
 sar_slice,timed_endpoints,84596
-sar_slice,wire_length_um,852478
+sar_slice,wire_length_um,854925
