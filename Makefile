@@ -6,7 +6,6 @@ export THREADS
 all: place
 
 include flow/flow.mk
-include flow/eco.mk
 include flow/readback.mk
 
 RTL := $(shell python3 scripts/design_files.py rtl)
@@ -36,10 +35,10 @@ early: place
 ci:
 	bash .ci/checks.sh
 
-# release 1.0.1's flow and sign-off, then release 1.1's ECO on its final database and the ECO's sign-off
+# every stage from the committed sources, the views, and the sign-off command beside the own checks
 signoff:
 	bash scripts/install_tools.sh
-	bash scripts/signoff_all.sh && bash scripts/eco_signoff_all.sh
+	bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/flow build/signoff

@@ -77,7 +77,8 @@
       "+test=xoff",
       "+test=config",
       "+test=backpressure",
-      "+test=tx_errors"
+      "+test=tx_errors",
+      "+test=plane_discard"
     ],
     "timescale": "1ns/1ps"
   },

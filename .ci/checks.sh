@@ -23,8 +23,6 @@ verdict() {
 }
 
 step "signoff lock, design, bench, coverage, mutants" verdict build/signoff/ci-function --only lock,design,bench,coverage,mutants
-step "release 1.1: patched copy" make eco-src
-step "release 1.1: signoff design, bench" signoff run signoff/sar_slice_eco.toml --out build/signoff/ci-eco-function --only design,bench
 step "reference model" python3 -m pytest -q model/tests
 step "unit testbenches" bash tests/unit/run.sh
 step "flow through global placement and legalisation" make legal THREADS=4

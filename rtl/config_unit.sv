@@ -27,6 +27,7 @@ module config_unit
   output logic [CONTEXTS-1:0][1:0]      cfg_ctx_plane,
 
   input  logic [PLANES-1:0]             xoff,
+  input  logic [PLANES-1:0]             plane_discarding,
   input  logic [8:0]                    tx_free_count,
   input  logic [8:0]                    rx_free_count,
   input  logic [CONTEXTS-1:0][13:0]     ctx_status,
@@ -44,7 +45,7 @@ module config_unit
   localparam int MISC_REGISTERS = 7;
   localparam int WORDS = 256;
   localparam int GROUPS = WORDS / 8;
-  localparam logic [31:0] DEVICE_ID = 32'h5341_5201;
+  localparam logic [31:0] DEVICE_ID = 32'h5341_5202;
 
   // word numbers of the read mux, {page, index}
   localparam int PAGE_PLANE = 64;
@@ -328,7 +329,7 @@ module config_unit
     end else if (w == 3) begin : g_discard
       assign word[w] = {16'd0, cfg_discard_limit};
     end else if (w == 4) begin : g_xoff
-      assign word[w] = {28'd0, xoff_held};
+      assign word[w] = {24'd0, plane_discarding, xoff_held};
     end else if (w == 5) begin : g_free
       assign word[w] = {7'd0, rx_free_held, 7'd0, tx_free_held};
     end else if (w == 6) begin : g_drops

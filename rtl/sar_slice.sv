@@ -175,6 +175,7 @@ module sar_slice
   // event strobes
   logic [IN_EVENTS-1:0]   in_events;
   logic [SEG_EVENTS-1:0]  seg_events;
+  logic [PLANES-1:0]      plane_discarding;
   logic [PM_EVENTS-1:0]   pm_events;
   logic [RX_EVENTS-1:0]   rx_events;
   logic [OUT_EVENTS-1:0]  out_events;
@@ -228,6 +229,7 @@ module sar_slice
     .cfg_tx_enable     (cfg_tx_enable),
     .cfg_discard_limit (cfg_discard_limit),
     .cfg_ctx_plane     (cfg_ctx_plane),
+    .plane_discarding  (plane_discarding),
     .events            (seg_events)
   );
 
@@ -409,6 +411,7 @@ module sar_slice
     .cfg_discard_limit  (cfg_discard_limit),
     .cfg_ctx_plane      (cfg_ctx_plane),
     .xoff               (xoff_core),
+    .plane_discarding   (plane_discarding),
     .tx_free_count      (tx_free_count),
     .rx_free_count      (rx_free_count),
     .ctx_status         (ctx_status),

@@ -29,6 +29,7 @@ module segmenter
   input  logic [15:0]                 cfg_discard_limit,
   input  logic [CONTEXTS-1:0][1:0]    cfg_ctx_plane,
 
+  output logic [PLANES-1:0]           plane_discarding,
   output logic [SEG_EVENTS-1:0]       events
 );
 
@@ -477,6 +478,8 @@ module segmenter
       end
     end
   end
+
+  assign plane_discarding = plane_expired;
 
   // emitted beat, CRC input and beat queue input
   logic         emit_valid;

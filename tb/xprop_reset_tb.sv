@@ -70,8 +70,14 @@ module xprop_reset_tb;
     check_one("pkt_out_valid", pkt_out_valid, when);
     check_one("pkt_out_sop", pkt_out_sop, when);
     check_one("pkt_out_eop", pkt_out_eop, when);
+    for (int k = 0; k < 4; k++) begin
+      check_one($sformatf("pkt_out_bytes[%0d]", k), pkt_out_bytes[k], when);
+    end
     check_one("cell_out_valid", cell_out_valid, when);
     check_one("cell_out_sop", cell_out_sop, when);
+    for (int k = 0; k < 2; k++) begin
+      check_one($sformatf("cell_out_plane[%0d]", k), cell_out_plane[k], when);
+    end
   endtask
 
   // a test of the check itself holds one domain out of reset with +skip_cell_reset

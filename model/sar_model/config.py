@@ -8,7 +8,7 @@ ST_READ_OK = 0x81
 ST_WRITE_OK = 0x82
 ST_ERROR = 0xC0
 
-ID_VALUE = 0x5341_5201
+ID_VALUE = 0x5341_5202
 MAX_COMMANDS = 8
 
 COUNTER_NAMES = [
@@ -27,6 +27,7 @@ class Registers:
     timeout: int = 64
     discard_limit: int = 1024
     xoff: int = 0
+    discarding: int = 0
     tx_free: int = 256
     rx_free: int = 256
     admission_drops: int = 0
@@ -50,7 +51,7 @@ class Registers:
         if address == 0x000C:
             return self.discard_limit
         if address == 0x0010:
-            return self.xoff & 0xF
+            return (self.xoff & 0xF) | ((self.discarding & 0xF) << 4)
         if address == 0x0014:
             return (self.tx_free & 0x1FF) | ((self.rx_free & 0x1FF) << 16)
         if address == 0x0018:

@@ -4,6 +4,31 @@ from .cell import (CELL_PAYLOAD, MAX_PACKET, MIN_PACKET, SEQUENCE_MODULO, TAG_BY
                    Cell, parse_tag)
 
 CONTEXTS = 16
+PLANES = 4
+PLANE_CAP = 64
+ORDINARY_PLACES = PLANE_CAP - 1
+
+
+@dataclass
+class PlaneState:
+    """Cells held per plane and the discard flags that register 0x0010 shows in bits 7:4."""
+    cells: list = field(default_factory=lambda: [0] * PLANES)
+    discarding: list = field(default_factory=lambda: [False] * PLANES)
+
+    def expire(self, plane):
+        self.discarding[plane] = True
+
+    def settle(self):
+        """One cycle later: a plane below 63 cells stops discarding."""
+        for plane in range(PLANES):
+            if self.cells[plane] < ORDINARY_PLACES:
+                self.discarding[plane] = False
+
+    def at_once(self, plane, change_pending):
+        return not change_pending and self.discarding[plane] and self.cells[plane] >= ORDINARY_PLACES
+
+    def bits(self):
+        return sum(1 << plane for plane in range(PLANES) if self.discarding[plane])
 
 
 @dataclass
@@ -12,6 +37,7 @@ class Segmenter:
     tx_enable: bool = True
     sequence: dict = field(default_factory=dict)
     plane: dict = field(default_factory=dict)
+    queued_plane: dict = field(default_factory=dict)
     counters: dict = field(default_factory=dict)
 
     def count(self, name, amount=1):
@@ -19,6 +45,16 @@ class Segmenter:
 
     def plane_of(self, context):
         return self.plane.get(context, context % 4)
+
+    def owning_plane(self, context):
+        """Plane of the context's next packet, which is the old one while a plane change is pending."""
+        return self.queued_plane.get(context, context % 4)
+
+    def change_pending(self, context):
+        return self.owning_plane(context) != self.plane_of(context)
+
+    def expire(self, planes, context):
+        planes.expire(self.owning_plane(context))
 
     def next_sequence(self, context):
         value = self.sequence.get(context, 0)
@@ -67,6 +103,7 @@ class Segmenter:
                 add(pieces[index], index, False, False)
             if discard_after > 0:
                 add(b"\0", discard_after, True, True)
+                self.queued_plane[context] = plane
             self.count("discarded_packets")
             dropped = beats - (TAG_BYTES + CELL_PAYLOAD * discard_after) // 16
             self.count("dropped_beats", max(dropped, 0))
@@ -78,6 +115,7 @@ class Segmenter:
             add(piece, index, final and not boundary_cut, final and closed and not boundary_cut)
         if cut_short and not oversize and len(pieces[-1]) == CELL_PAYLOAD:
             add(b"\0", len(pieces), True, True)
+        self.queued_plane[context] = plane
         if not closed:
             self.count("packets_queued")
         return cells

@@ -18,6 +18,27 @@ def test_reset_values_and_id():
     assert all(entry[1] == ST_READ_OK for entry in parse_response(response))
 
 
+def test_identification_is_revision_1_1():
+    registers = Registers()
+    response, _ = execute(registers, request(command(0x0, OP_READ)))
+    assert ID_VALUE == 0x5341_5202
+    assert parse_response(response) == [(0x0, ST_READ_OK, 0x5341_5202)]
+
+
+def test_xoff_and_discard_bits():
+    registers = Registers()
+    response, _ = execute(registers, request(command(0x10, OP_READ)))
+    assert parse_response(response)[0][2] == 0
+    registers.xoff = 0xA
+    registers.discarding = 0x5
+    response, _ = execute(registers, request(command(0x10, OP_READ)))
+    assert parse_response(response)[0][2] == 0x5A
+    registers.xoff = 0x1F
+    registers.discarding = 0x3F
+    response, _ = execute(registers, request(command(0x10, OP_READ), command(0x10, OP_WRITE, 0xF0)))
+    assert parse_response(response) == [(0x10, ST_READ_OK, 0xFF), (0x10, ST_ERROR, 0)]
+
+
 def test_write_then_read():
     registers = Registers()
     response, _ = execute(registers, request(command(0x8, OP_WRITE, 200), command(0x8, OP_READ)))

@@ -28,6 +28,7 @@ module config_unit_tb;
   logic [15:0]               cfg_discard_limit;
   logic [CONTEXTS-1:0][1:0]  cfg_ctx_plane;
   logic [PLANES-1:0]         xoff = '0;
+  logic [PLANES-1:0]         plane_discarding = '0;
   logic [8:0]                tx_free_count = '0;
   logic [8:0]                rx_free_count = '0;
   logic [CONTEXTS-1:0][13:0] ctx_status = '0;
@@ -92,11 +93,11 @@ module config_unit_tb;
       case (address[15:8])
         8'h00: begin
           case (index)
-            6'd0: begin known = 1; read_data = 32'h5341_5201; end
+            6'd0: begin known = 1; read_data = 32'h5341_5202; end
             6'd1: begin known = 1; writable = 1; read_data = model_control; end
             6'd2: begin known = 1; writable = 1; read_data = model_timeout; end
             6'd3: begin known = 1; writable = 1; read_data = model_discard; end
-            6'd4: begin known = 1; read_data = {28'd0, xoff}; end
+            6'd4: begin known = 1; read_data = {24'd0, plane_discarding, xoff}; end
             6'd5: begin known = 1; read_data = {7'd0, rx_free_count, 7'd0, tx_free_count}; end
             6'd6: begin known = 1; read_data = rx_admission_drops; end
             default: ;
@@ -288,6 +289,21 @@ module config_unit_tb;
     run_commands(commands);
   endtask
 
+  // discard bits beside XOFF
+  task automatic sweep_plane_status();
+    logic [63:0] commands [$];
+    logic [7:0]  patterns [8] = '{8'h10, 8'h20, 8'h40, 8'h80, 8'h0F, 8'h5A, 8'hA5, 8'hC3};
+    foreach (patterns[i]) begin
+      @(negedge clk);
+      {plane_discarding, xoff} = patterns[i];
+      repeat (3) @(posedge clk);
+      commands.delete();
+      commands.push_back(read_command(16'h0010));
+      commands.push_back(read_command(16'h0000));
+      run_commands(commands);
+    end
+  endtask
+
   initial begin
     #400000;
     $display("FAIL config_unit_tb watchdog, %0d errors", errors);
@@ -307,7 +323,9 @@ module config_unit_tb;
     read_everything();
 
     // read-only status inputs
+    sweep_plane_status();
     xoff = 4'hA;
+    plane_discarding = 4'h6;
     tx_free_count = 9'd256;
     rx_free_count = 9'd17;
     rx_admission_drops = 32'hDEAD_BEEF;
