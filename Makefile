@@ -11,7 +11,7 @@ include flow/readback.mk
 RTL := $(shell python3 scripts/design_files.py rtl)
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM $(RTL) --top-module sar_slice
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM tb/models/*.sv $(RTL) --top-module sar_slice
 
 bench:
 	signoff run signoff/sar_slice.toml --only lock,design,bench --out build/signoff/bench

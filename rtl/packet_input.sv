@@ -16,6 +16,7 @@ module packet_input
   input  logic                 seg_ready,
   output logic [127:0]         seg_data,
   output logic                 seg_sop,
+  output logic                 seg_close,
   output logic                 seg_eop,
   output logic [3:0]           seg_bytes,
 
@@ -63,13 +64,18 @@ module packet_input
   logic to_config;
   logic route_config;
   logic stray;
+  logic close_data;
 
   assign route_config = head_sop ? head_data[TAG_TYPE] : to_config;
   assign stray = !head_sop && !in_packet;
 
-  assign seg_valid = head_valid && !stray && !route_config;
-  assign cfg_valid = head_valid && !stray && route_config;
-  assign head_ready = stray || (route_config ? cfg_ready : seg_ready);
+  // a configuration sop that cuts an open data packet is first shown to the segmenter as a close beat
+  assign close_data = head_sop && head_data[TAG_TYPE] && in_packet && !to_config;
+
+  assign seg_valid = head_valid && !stray && (!route_config || close_data);
+  assign cfg_valid = head_valid && !stray && route_config && !close_data;
+  assign head_ready = stray || (!close_data && (route_config ? cfg_ready : seg_ready));
+  assign seg_close = close_data;
 
   assign seg_data = head_data;
   assign seg_sop = head_sop;
@@ -89,8 +95,10 @@ module packet_input
       if (head_valid && head_ready && !stray) begin
         in_packet <= !head_eop;
         to_config <= route_config;
+      end else if (seg_valid && seg_ready && close_data) begin
+        in_packet <= 1'b0;
       end
-      events[EV_IN_DATA] <= seg_valid && seg_ready && head_sop;
+      events[EV_IN_DATA] <= seg_valid && seg_ready && head_sop && !close_data;
       events[EV_IN_CONFIG] <= cfg_valid && cfg_ready && head_sop;
     end
   end

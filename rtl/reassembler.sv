@@ -58,7 +58,7 @@ module reassembler
     logic [IDX_W-1:0] head;
     logic [IDX_W-1:0] tail;
     logic [8:0]       count;
-    logic [7:0]       age;
+    logic [8:0]       age;
     logic             epoch;
   } context_t;
 
@@ -453,7 +453,10 @@ module reassembler
     logic go_idle;
     logic go_discard;
 
+    // every cell that reaches its context restarts the timeout, in discard too
     table_next = cell_snapshot;
+    table_next.age = '0;
+    table_next.epoch = epoch;
     table_events = '0;
     table_events[EV_RX_CELL] = 1'b1;
     table_write_context = cell_enable & !cell_bad_context;
@@ -532,8 +535,6 @@ module reassembler
       table_next.tail = cell_slot;
       table_next.count = table_next.count + 9'd1;
       table_next.expected = cell_sequence + SEQ_W'(1);
-      table_next.age = '0;
-      table_next.epoch = epoch;
       if (cell_last) begin
         table_events[EV_RX_RELEASE] = 1'b1;
         go_idle = 1'b1;
@@ -786,7 +787,7 @@ module reassembler
   assign scan_busy = (in_valid & in_sop & (phase == WAIT_HEADER) & !header_bad_context & (header_index == scan_index))
                    | (((phase != WAIT_HEADER) | commit_valid) & !cell_bad_context & (cell_index == scan_index));
   assign scan_aged = scan_entry.epoch != epoch;
-  assign scan_expired = (scan_entry.state != IDLE) & (cfg_timeout != 8'd0) & (scan_entry.age > cfg_timeout);
+  assign scan_expired = (scan_entry.state != IDLE) & (cfg_timeout != 8'd0) & (scan_entry.age > {1'b0, cfg_timeout});
   assign scan_drop = scan_write & scan_expired & (scan_entry.state == ACTIVE) & (scan_entry.count != 9'd0);
   assign scan_write = !reset & !scan_busy & (scan_aged | scan_expired)
                     & (!scan_expired | (drop_used + 2'(commit_drop) < 2'd2));
@@ -795,8 +796,9 @@ module reassembler
     scan_next = scan_entry;
     if (scan_aged) begin
       scan_next.epoch = epoch;
-      if (scan_entry.age != 8'hFF) begin
-        scan_next.age = scan_entry.age + 8'd1;
+      // the age stops at 256, one past the largest timeout
+      if (!scan_entry.age[8]) begin
+        scan_next.age = scan_entry.age + 9'd1;
       end
     end
     if (scan_expired) begin

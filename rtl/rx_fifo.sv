@@ -71,7 +71,11 @@ module rx_fifo (
         passing <= 1'b0;
       end
 
-      if (in_valid) begin
+      // a stopped cell side drops the rest of a started cell, which the core reset clears anyway,
+      // so the handshake never waits for beats that may not come
+      if (!cell_run) begin
+        admitted <= 1'b0;
+      end else if (in_valid) begin
         if (in_sop) begin
           admitted <= admit;
           beat <= 2'd1;

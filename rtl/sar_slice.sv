@@ -61,6 +61,7 @@ module sar_slice
   logic         seg_ready;
   logic [127:0] seg_data;
   logic         seg_sop;
+  logic         seg_close;
   logic         seg_eop;
   logic [3:0]   seg_bytes;
   logic         cfg_valid;
@@ -194,6 +195,7 @@ module sar_slice
     .seg_ready     (seg_ready),
     .seg_data      (seg_data),
     .seg_sop       (seg_sop),
+    .seg_close     (seg_close),
     .seg_eop       (seg_eop),
     .seg_bytes     (seg_bytes),
     .cfg_valid     (cfg_valid),
@@ -213,6 +215,7 @@ module sar_slice
     .seg_ready         (seg_ready),
     .seg_data          (seg_data),
     .seg_sop           (seg_sop),
+    .seg_close         (seg_close),
     .seg_eop           (seg_eop),
     .seg_bytes         (seg_bytes),
     .tx_slot_valid     (tx_slot_valid),

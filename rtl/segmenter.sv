@@ -9,6 +9,7 @@ module segmenter
   output logic                        seg_ready,
   input  logic [127:0]                seg_data,
   input  logic                        seg_sop,
+  input  logic                        seg_close,
   input  logic                        seg_eop,
   input  logic [3:0]                  seg_bytes,
 
@@ -57,22 +58,23 @@ module segmenter
   logic         head_pop;
   logic [127:0] head_data;
   logic         head_sop;
+  logic         head_close;
   logic         head_eop;
   logic [4:0]   head_size;
   logic         head_upper;
 
   skid_register #(
-    .WIDTH (135)
+    .WIDTH (136)
   ) u_input_register (
     .clk       (clk),
     .reset     (reset),
     .stop      (1'b0),
     .in_valid  (seg_valid),
     .in_ready  (seg_ready),
-    .in_data   ({in_data, seg_sop, seg_eop, in_size}),
+    .in_data   ({in_data, seg_sop, seg_close, seg_eop, in_size}),
     .out_valid (head_valid),
     .out_ready (head_pop),
-    .out_data  ({head_data, head_sop, head_eop, head_size})
+    .out_data  ({head_data, head_sop, head_close, head_eop, head_size})
   );
 
   assign head_upper = head_size > 5'd8;
@@ -82,6 +84,7 @@ module segmenter
   logic [PLANES-1:0] plane_below_full;
   logic [PLANES-1:0] plane_empty;
   logic [PLANES-1:0] plane_expired;
+  logic [PLANES-1:0] drain_expired;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PLANES; p++) begin
@@ -193,6 +196,7 @@ module segmenter
   logic need_take;
   logic beat_space;
   logic [1:0] plane_select;
+  logic draining;
   logic place_ok;
   logic take_ok;
   logic at_once;
@@ -202,7 +206,8 @@ module segmenter
   logic close;
   logic discard_pop;
 
-  assign start = mode == IDLE && head_valid && head_sop;
+  // a close beat cuts the open packet like a sop and is then dropped in IDLE
+  assign start = mode == IDLE && head_valid && head_sop && !head_close;
   assign start_short = head_eop && !head_upper;
   assign start_cells = start && head_context_ok && cfg_tx_enable && !start_short;
   assign cut = mode == DATA && head_valid && head_sop;
@@ -220,8 +225,13 @@ module segmenter
   assign place_ok = kept_place ? plane_below_full[packet_plane]
                                : plane_below_cap[plane_select] && (!change_pending || plane_empty[packet_plane]);
   assign take_ok = tx_slot_valid && place_ok;
-  assign at_once = need_take && cell_first && !change_pending
-                   && plane_expired[packet_plane] && !plane_below_cap[packet_plane];
+
+  // A pending change that waits for its old plane to empty is discarded at once after one such wait has
+  // expired, because an old plane held by XOFF may never empty.
+  assign draining = change_pending && !plane_empty[packet_plane];
+  assign at_once = need_take && cell_first
+                   && (draining ? drain_expired[packet_plane]
+                                : plane_expired[plane_select] && !plane_below_cap[plane_select]);
   assign waiting = need_take && beat_space && !take_ok && !kept_place && !at_once;
   assign expire = (waiting && over_limit) || at_once;
 
@@ -471,15 +481,23 @@ module segmenter
     for (int p = 0; p < PLANES; p++) begin
       if (reset) begin
         plane_expired[p] <= 1'b0;
-      end else if (expire && packet_plane == 2'(p)) begin
+      end else if (expire && (draining ? packet_plane : plane_select) == 2'(p)) begin
         plane_expired[p] <= 1'b1;
       end else if (plane_below_cap[p]) begin
         plane_expired[p] <= 1'b0;
       end
+
+      if (reset) begin
+        drain_expired[p] <= 1'b0;
+      end else if (expire && draining && packet_plane == 2'(p)) begin
+        drain_expired[p] <= 1'b1;
+      end else if (plane_empty[p]) begin
+        drain_expired[p] <= 1'b0;
+      end
     end
   end
 
-  assign plane_discarding = plane_expired;
+  assign plane_discarding = plane_expired | drain_expired;
 
   // emitted beat, CRC input and beat queue input
   logic         emit_valid;
