@@ -195,13 +195,13 @@ Special cases on transmit:
    * - packet over 9216 bytes
      - closed at 9216 bytes with last and abort on its closing cell, remaining beats discarded and counted
    * - new sop before eop
-     - the open packet is closed the same way (a closing cell with last and abort), and the new packet starts; the closing cell of a cut or an over-length packet is an ordinary cell, and only the closing cell of a discard-limit expiry uses the kept place
+     - the open packet is closed the same way (a closing cell with last and abort), and the new packet starts. The sop of a configuration packet cuts an open data packet in the same way. The closing cell of a cut or an over-length packet is an ordinary cell, and only the closing cell of a discard-limit expiry uses the kept place
    * - plane at its cap
      - a plane queue holds at most 64 cells, and ordinary cells may use 63 of them, so one place is always kept for a closing cell. A cell counts in its plane's queue from the allocation of its slot until the grant of its last read, as in the free-slot count.
    * - discard limit expires
      - when the next cell has waited longer than the discard limit, the rest of the packet is discarded and counted; if cells of the packet were queued, a closing cell (length 1, last and abort) is queued in the kept place; a discarded packet uses no sequence number for the cells it does not send
    * - plane after an expiry
-     - once the discard limit has expired for a plane, later packets for that plane are discarded at once until its queue falls below 63 cells, and bit 4+p of register 0x0010 is set for plane p over that time. A packet whose context has a plane change pending belongs to its old plane. Its expiry sets the old plane's bit, which clears again once that queue is below 63 cells (one cycle later if it already is), so software can read 0 while the context's packets wait for the new plane and are discarded. Such a packet is never discarded at once and always waits for the discard limit.
+     - once the discard limit has expired for a plane, later packets for that plane are discarded at once until its queue falls below 63 cells (one cycle later if it already is). A packet whose context has a plane change pending belongs to its old plane while that plane's queue is not empty, and to its new plane after. Because XOFF can keep the old plane from emptying, the expiry of a packet that waits for it to empty also makes later packets that wait the same way discarded at once, until the old plane's queue is empty. Bit 4+p of register 0x0010 is set for plane p while either rule discards its packets at once.
    * - context of 16 or more, or TX disabled
      - the whole packet is dropped and counted, and no cell is sent
    * - plane register changed
@@ -401,10 +401,10 @@ A core reset alone clears every core unit: the packet side, the buffer's free ma
 While a domain is in reset, and until its first beat after the reset, that domain's control outputs are low: pkt_out_valid, pkt_out_sop, pkt_out_eop and pkt_out_bytes on the core side, and cell_out_valid, cell_out_sop and cell_out_plane on the cell side. They are low within six cycles of their own clock after the reset pin falls. The data outputs are not reset. While either domain is in reset, both halves of both FIFOs are held empty, pkt_in_ready and cell_out_valid are low and cell_in beats are discarded. The two FIFO halves restart by a handshake of levels that cross between the domains:
 
 1. The core side announces its reset and stays stopped until the cell side has acknowledged it.
-2. The cell side finishes a cell_out cell that it has started, stops cell_in at the next cell_in_sop, clears its pointers and announces that it has stopped.
+2. The cell side finishes a cell_out cell that it has started, stops cell_in at once, clears its pointers and announces that it has stopped. A cell_in cell in progress is dropped, and its remaining beats are discarded up to the next cell_in_sop, so the handshake never waits for cell_in.
 3. The core side clears its pointers and announces that it has stopped. The cell side then restarts, and the core side follows once it sees the cell side running.
 
-So both halves restart at a cell boundary with both pointers cleared, whichever domain was reset, and no cell is cut, resent or overwritten before it is read. The first access after a reset ends is accepted once pkt_in_ready rises, which takes the synchroniser delay and the handshake (about ten cycles).
+So both halves restart with both pointers cleared, whichever domain was reset, and no cell_out cell is cut, resent or overwritten before it is read. The first access after a reset ends is accepted once pkt_in_ready rises, which takes the synchroniser delay and the handshake (about ten cycles).
 
 Where requests meet
 -------------------

@@ -25,6 +25,7 @@ module segmenter_tb;
   logic         seg_ready;
   logic [127:0] seg_data;
   logic         seg_sop;
+  logic         seg_close;
   logic         seg_eop;
   logic [3:0]   seg_bytes;
   logic         cfg_valid;
@@ -66,6 +67,7 @@ module segmenter_tb;
     .seg_ready    (seg_ready),
     .seg_data     (seg_data),
     .seg_sop      (seg_sop),
+    .seg_close    (seg_close),
     .seg_eop      (seg_eop),
     .seg_bytes    (seg_bytes),
     .cfg_valid    (cfg_valid),
@@ -85,6 +87,7 @@ module segmenter_tb;
     .seg_ready         (seg_ready),
     .seg_data          (seg_data),
     .seg_sop           (seg_sop),
+    .seg_close         (seg_close),
     .seg_eop           (seg_eop),
     .seg_bytes         (seg_bytes),
     .tx_slot_valid     (tx_slot_valid),
@@ -461,8 +464,12 @@ module segmenter_tb;
 
   // Discard flags, cycle by cycle. An expiry sets the flag of the plane that the test names, and a plane
   // that held fewer than 63 cells two cycles before clears it, as the count is registered once on the way.
+  // An expiry of a plane change that waits for its old plane (drain_plane) sets a second flag, which clears
+  // only once that plane is empty.
   int                     expiry_plane = -1;
+  int                     drain_plane = -1;
   logic [PLANES-1:0]      discarding_expected = '0;
+  logic [PLANES-1:0]      drain_expected = '0;
   logic [PLANES-1:0][6:0] count_delayed [2];
   int                     discarding_cycles [PLANES] = '{0, 0, 0, 0};
 
@@ -474,13 +481,18 @@ module segmenter_tb;
         end else if (count_delayed[1][p] < 7'd63) begin
           discarding_expected[p] = 1'b0;
         end
+        if (seg_events[EV_SEG_DISCARD] && drain_plane == p) begin
+          drain_expected[p] = 1'b1;
+        end else if (count_delayed[1][p] == 7'd0) begin
+          drain_expected[p] = 1'b0;
+        end
         discarding_cycles[p] += int'(plane_discarding[p] === 1'b1);
       end
       if (seg_events[EV_SEG_DISCARD] && expiry_plane < 0) begin
         fail("discard where no expiry was expected");
       end
-      if (plane_discarding !== discarding_expected) begin
-        fail($sformatf("plane_discarding %b, expected %b", plane_discarding, discarding_expected));
+      if (plane_discarding !== (discarding_expected | drain_expected)) begin
+        fail($sformatf("plane_discarding %b, expected %b", plane_discarding, discarding_expected | drain_expected));
       end
     end
     count_delayed[1] = count_delayed[0];
@@ -713,7 +725,7 @@ module segmenter_tb;
     add_packet(id, 100, 2, 3, 0, 0);
     wait_idle();
 
-    // context 4 moves from plane 0 to plane 3 while both are full, and its expiry charges plane 0
+    // context 4 moves from plane 0 to plane 3 while both are full, and its expiry charges plane 0 until it is empty
     cfg_discard_limit <= 16'd100;
     plane_stall[0] <= 1'b1;
     plane_stall[3] <= 1'b1;
@@ -727,6 +739,7 @@ module segmenter_tb;
     cfg_ctx_plane[4] <= 2'd3;
     discards = seg_event_count[EV_SEG_DISCARD];
     expiry_plane = 0;
+    drain_plane = 0;
     add_packet(change_packet, 300, 4, 3, 0, 0);
     expect_payload[change_packet] = 0;
     wait_idle();
@@ -738,24 +751,35 @@ module segmenter_tb;
     expect_payload[change_packet] = 0;
     wait_idle();
     check_discarding("old plane still full", 4'b0001);
-    if (eop_cycle[change_packet] - sop_cycle[change_packet] < 100) begin
-      fail("packet with a plane change pending discarded at once");
+    if (eop_cycle[change_packet] - sop_cycle[change_packet] >= 100) begin
+      fail("packet with a plane change pending waited again for a held old plane");
     end
 
-    // plane 0 drains, and the next packet waits for plane 3 with the flag set for one cycle only
+    // plane 0 drains, and the next packet waits for plane 3 and charges it
     plane_stall[0] <= 1'b0;
     wait_idle();
     check_count("plane 0 count", int'(plane_count[0]), 0);
     check_discarding("old plane drained", 4'b0000);
     flag_cycles = discarding_cycles[0];
+    expiry_plane = 3;
+    drain_plane = -1;
     add_packet(change_packet, 300, 4, 3, 0, 0);
     expect_payload[change_packet] = 0;
     wait_idle();
-    check_count("plane 0 flag cycles", discarding_cycles[0] - flag_cycles, 1);
-    check_discarding("waiting for plane 3", 4'b0000);
-    check_count("discards", seg_event_count[EV_SEG_DISCARD] - discards, 3);
+    check_count("plane 0 flag cycles", discarding_cycles[0] - flag_cycles, 0);
+    check_discarding("new plane charged", 4'b1000);
     if (eop_cycle[change_packet] - sop_cycle[change_packet] < 100) begin
       fail("packet waiting for its new plane discarded before the discard limit");
+    end
+
+    // the new plane is discarding at its cap, so the next packet of context 4 goes at once
+    add_packet(change_packet, 300, 4, 3, 0, 0);
+    expect_payload[change_packet] = 0;
+    wait_idle();
+    check_discarding("new plane still full", 4'b1000);
+    check_count("discards", seg_event_count[EV_SEG_DISCARD] - discards, 4);
+    if (eop_cycle[change_packet] - sop_cycle[change_packet] >= 100) begin
+      fail("packet waiting for a discarding new plane waited for the discard limit");
     end
 
     // plane 3 drains and context 4 moves to it
