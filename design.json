@@ -68,16 +68,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_partial_cell",
       "+test=cell_reset",
-      "+test=rx_errors",
-      "+test=rx_timeout",
+      "+test=rx_errors,rx_discard_age",
+      "+test=rx_timeout,rx_timeout_max",
       "+test=rx_slots",
       "+test=rx_admission",
-      "+test=xoff",
+      "+test=xoff,xoff_plane_move",
       "+test=config",
       "+test=backpressure",
-      "+test=tx_errors",
+      "+test=tx_errors,config_cut",
       "+test=plane_discard"
     ],
     "timescale": "1ns/1ps"

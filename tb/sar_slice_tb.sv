@@ -7,6 +7,9 @@ package sar_tb_pkg;
   localparam int MAX_PACKET = 9216;
   localparam int COUNTERS = 28;
 
+  // the handshake takes about ten core cycles, and a bound of four times that still finds a reset that waits for a port
+  localparam int RESET_READY_CYCLES = 40;
+
   // counter indices
   localparam int C_DATA_IN = 0;
   localparam int C_CONFIG_IN = 1;
@@ -285,6 +288,11 @@ module sar_slice_tb;
   int errors = 0;
   bit finished = 0;
 
+  // +test may name several tests, separated by commas, which run one after another from a reset
+  string current_test = "";
+  realtime test_start = 0;
+  int test_budget_ns = 200000;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) $display("MISMATCH %0.1f ns: %s", $realtime, message);
@@ -517,7 +525,7 @@ module sar_slice_tb;
         cell_record.packet_id = frame.id;
         cell_record.index = c;
         cell_record.cells_in_packet = cells + boundary_close;
-        cell_record.lossable = tx_loss_window;
+        cell_record.lossable = tx_loss_window || frame.lossable;
         cell_record.discardable = tx_discard_plane[cell_record.plane];
         tx_expect[context_id].push_back(cell_record);
         count_event(C_CELLS_QUEUED);
@@ -2573,6 +2581,503 @@ module sar_slice_tb;
       $display("FIGURE discarded_whole %0d", discarded_whole);
     endtask
 
+    // a reset between the tests of one run
+    task next_test();
+      pkt_in_flush = 1;
+      core_wait(2);
+      pkt_in_queue.delete();
+      pkt_in_flush = 0;
+      cell_in_queue.delete();
+      tx_traffic_on = 0;
+      rx_traffic_on = 0;
+      tx_traffic_planes = 4'hF;
+      tx_traffic_max = MAX_PACKET;
+      tx_traffic_gap = 0;
+      rx_traffic_max = MAX_PACKET;
+      tx_consecutive_mode = 0;
+      tx_loss_window = 0;
+      rx_loss_window = 0;
+      rx_tolerant = 0;
+      loopback = 0;
+      window_open = 0;
+      pkt_out_random = 0;
+      pkt_out_ready_next = 1'b1;
+      cell_out_ready_next = 1'b1;
+      cell_xoff_next = 4'h0;
+      foreach (tx_discard_plane[p]) tx_discard_plane[p] = 0;
+      foreach (counter_known[k]) counter_known[k] = 0;
+      rx_cells_fed = 0;
+      for (int c = 0; c < 64; c++) begin
+        tx_expect[c].delete();
+        rx_expect[c].delete();
+      end
+      reset_both();
+    endtask
+
+    function string state_name(int state);
+      case (state)
+        0: return "0 (idle)";
+        1: return "1 (active)";
+        2: return "2 (discard)";
+        default: return $sformatf("%0d (undefined)", state);
+      endcase
+    endfunction
+
+    // reassembly timeouts judged at the ports
+
+    longint last_cell[64];
+    int timeout_ticks = 64;
+    longint timeout_written = 0;
+
+    task set_timeout(int ticks);
+      write_register(R_TIMEOUT, 32'(ticks));
+      timeout_ticks = ticks;
+      timeout_written = core_cycles;
+    endtask
+
+    function void feed_timed(Cell cell_record);
+      feed_cell(cell_record);
+      last_cell[cell_record.context_id] = core_cycles;
+    endfunction
+
+    // A context that the reference holds open must read so while it has had a cell within the timeout, and
+    // idle once it has had none for 1.5 ticks more (one tick of aging granularity and half a tick of margin).
+    // In between either state is accepted. A cell is timed from when it is handed to the cell_in driver, and
+    // reaches its context up to 64 core cycles later. A timeout seen is taken into the reference.
+    task judge_states(int contexts[$]);
+      logic [15:0] addresses[$];
+      logic [31:0] values[$];
+      longint asked;
+      longint answered;
+      foreach (contexts[i]) addresses.push_back(R_STATUS + 16'(4 * contexts[i]));
+      asked = core_cycles;
+      read_registers(addresses, values);
+      answered = core_cycles;
+      foreach (contexts[i]) begin
+        int c = contexts[i];
+        int held = int'(rx_state[c]);
+        int seen = int'(values[i][1:0]);
+        longint early = last_cell[c] + 1024 * longint'(timeout_ticks);
+        longint late = early + 1536 + 64;
+        real ticks = real'(asked - last_cell[c]) / 1024.0;
+        if (timeout_written + 1536 + 64 > late) late = timeout_written + 1536 + 64;
+        if (held == IDLE || timeout_ticks == 0 || answered < early) begin
+          if (seen != held)
+            fail($sformatf("context %0d reads state %s %0.2f ticks after its last cell, with a timeout of %0d ticks; expected %s",
+                           c, state_name(seen), ticks, timeout_ticks, state_name(held)));
+        end else if (asked > late) begin
+          if (seen != IDLE)
+            fail($sformatf("context %0d reads state %s %0.2f ticks after its last cell, with a timeout of %0d ticks; expected %s after its timeout",
+                           c, state_name(seen), ticks, timeout_ticks, state_name(IDLE)));
+        end else if (seen != IDLE && seen != held) begin
+          fail($sformatf("context %0d reads state %s %0.2f ticks after its last cell, expected %s or a timeout",
+                         c, state_name(seen), ticks, state_name(held)));
+        end
+        if (seen == IDLE && held != IDLE) begin
+          rx_state[c] = IDLE;
+          rx_packet_lossy[rx_packet[c]] = 1;
+          count_event(C_TIMEOUTS);
+        end
+      end
+    endtask
+
+    task check_counter(int index, int expected, string name);
+      logic [31:0] value;
+      read_register(R_COUNTER + 16'(4 * index), value);
+      if (value !== 32'(expected)) fail($sformatf("counter %0d (%s) reads %0d, expected %0d", index, name, value, expected));
+    endtask
+
+    task check_rx_free(int expected, string when);
+      logic [31:0] value;
+      read_register(R_FREE, value);
+      if (int'(value[24:16]) != expected) fail($sformatf("%0d RX slots free %s, expected %0d", value[24:16], when, expected));
+    endtask
+
+    // The register is 8 bits wide and only 0 disables it, so 255 must fire like any other value.
+    task run_rx_timeout_max();
+      RxPacket packets[int];
+      int contexts[4] = '{6, 5, 7, 8};
+      int delivered_before = rx_delivered;
+      test_budget_ns = 400000;
+      foreach (contexts[i]) packets[contexts[i]] = make_rx_packet(contexts[i], 8 + 3 * PAYLOAD);
+
+      // one tick
+      set_timeout(1);
+      feed_timed(packets[6].cells[0]);
+      wait_for_cycle(last_cell[6] + 1024 - 400);
+      judge_states('{6});
+      check_rx_free(255, "with one cell held");
+      wait_for_cycle(last_cell[6] + 1024 + 1536 + 100);
+      judge_states('{6});
+      check_counter(C_TIMEOUTS, 1, "timeouts");
+      check_rx_free(256, "after the timeout");
+
+      // 255 ticks, with context 7 two ticks and context 8 five ticks behind context 5
+      set_timeout(255);
+      feed_timed(packets[5].cells[0]);
+      wait_for_cycle(last_cell[5] + 2 * 1024);
+      feed_timed(packets[7].cells[0]);
+      wait_for_cycle(last_cell[5] + 5 * 1024);
+      feed_timed(packets[8].cells[0]);
+      wait_for_cycle(last_cell[5] + 255 * 1024 - 400);
+      judge_states('{5, 7, 8});
+      check_rx_free(253, "with three cells held");
+      wait_for_cycle(last_cell[5] + 255 * 1024 + 1536 + 100);
+      judge_states('{5, 7, 8});
+      check_counter(C_TIMEOUTS, 2, "timeouts");
+
+      // 254 ticks, written once context 7 has waited longer than that
+      set_timeout(254);
+      wait_for_cycle(last_cell[8] + 254 * 1024 - 400);
+      judge_states('{7, 8});
+      wait_for_cycle(last_cell[8] + 254 * 1024 + 1536 + 100);
+      judge_states('{5, 7, 8});
+      check_counter(C_TIMEOUTS, 4, "timeouts");
+      check_rx_free(256, "after the timeouts");
+
+      // the rest of a timed-out packet is unexpected, and the context starts again
+      foreach (contexts[i]) begin
+        int c = contexts[i];
+        if (rx_state[c] == IDLE) begin
+          feed_cell(packets[c].cells[1]);
+          feed_cell(packets[c].cells[2]);
+        end
+        send_rx_packet(c, 100);
+      end
+      drain();
+      set_timeout(0);
+      if (rx_delivered - delivered_before != 4) fail($sformatf("%0d packets delivered after the timeouts, expected 4", rx_delivered - delivered_before));
+      know_counters('{C_TIMEOUTS, C_UNEXPECTED, C_RELEASED, C_RESTARTS, C_GAPS, C_NO_SLOT});
+      check_counters();
+      check_free_slots();
+    endtask
+
+    // Every cell that reaches a context restarts its timeout, in discard as well as when appended.
+    task run_rx_discard_age();
+      RxPacket packets[int];
+      longint base;
+      int contexts[$] = '{9, 10, 11, 12, 13, 14};
+      int delivered_before = rx_delivered;
+      logic [31:0] timeouts_before;
+      logic [31:0] unexpected_before;
+      Cell malformed;
+      packets[9] = make_rx_packet(9, 8 + 20 * PAYLOAD);
+      packets[10] = make_rx_packet(10, 8 + 13 * PAYLOAD + 20);
+      packets[11] = make_rx_packet(11, 8 + 4 * PAYLOAD);
+      packets[12] = make_rx_packet(12, 8 + 4 * PAYLOAD);
+      packets[13] = make_rx_packet(13, 8 + 4 * PAYLOAD);
+      packets[14] = make_rx_packet(14, 8 + 7 * PAYLOAD + 30);
+      malformed = packets[13].cells[1];
+      malformed.length = 20;
+      malformed.build();
+      set_timeout(2);
+      read_register(R_COUNTER + 16'(4 * C_TIMEOUTS), timeouts_before);
+      read_register(R_COUNTER + 16'(4 * C_UNEXPECTED), unexpected_before);
+
+      // One cell every 1000 core cycles: context 9 in discard after a gap, context 10 active, context 14 in
+      // discard until its last cell. Context 11 enters discard and hears nothing more, and contexts 12 and 13
+      // enter it by a gap and by a malformed cell 1800 cycles after their first cell.
+      base = core_cycles + 20;
+      for (int step = 0; step < 15; step++) begin
+        wait_for_cycle(base + 1000 * step);
+        if (step == 0) begin
+          feed_timed(packets[11].cells[0]);
+          feed_timed(packets[11].cells[2]);
+          feed_timed(packets[12].cells[0]);
+          feed_timed(packets[13].cells[0]);
+        end
+        if (step == 0) feed_timed(packets[9].cells[0]);
+        else if (step <= 10) feed_timed(packets[9].cells[step + 3]);
+        if (step < packets[10].cells.size()) feed_timed(packets[10].cells[step]);
+        if (step == 0) feed_timed(packets[14].cells[0]);
+        else if (step <= 6) feed_timed(packets[14].cells[step + 1]);
+        if (step == 1) begin
+          wait_for_cycle(base + 1800);
+          feed_timed(packets[12].cells[2]);
+          feed_timed(malformed);
+        end
+        wait_for_cycle(base + 1000 * step + 500);
+        judge_states(contexts);
+      end
+      wait_for_cycle(base + 15500);
+      judge_states(contexts);
+
+      check_counter(C_TIMEOUTS, timeouts_before + 4, "timeouts, once for each of contexts 9, 11, 12 and 13");
+      check_counter(C_UNEXPECTED, unexpected_before, "unexpected cells, while cells in discard are dropped silently");
+
+      foreach (contexts[i]) send_rx_packet(contexts[i], 8 + PAYLOAD + 5);
+      drain();
+      set_timeout(0);
+      if (rx_delivered - delivered_before != 7) fail($sformatf("%0d packets delivered, expected 7", rx_delivered - delivered_before));
+      know_counters('{C_GAPS, C_MALFORMED, C_RESTARTS, C_RELEASED, C_NO_SLOT});
+      check_counters();
+      check_free_slots();
+    endtask
+
+    // 64-byte packets of the moved context, each followed by a 1500-byte packet for each of planes 1 to 3,
+    // with pkt_in and cell_out never stalled by the bench
+    task moved_context_rate(int moved, int window_cycles, string name);
+      Frame first;
+      int others[$];
+      int turn = 0;
+      longint beats_before;
+      longint cell_start;
+      longint window;
+      real rate;
+      logic [31:0] discarded_before;
+      logic [31:0] discarded_after;
+      for (int c = 0; c < CONTEXTS; c++) if (c != moved && ctx_plane_model[c] != 0) others.push_back(c);
+      read_register(R_COUNTER + 16'(4 * C_DISCARDED), discarded_before);
+
+      // the first packet may wait for the discard limit
+      first = make_frame(0, $urandom_range(4095), moved, 64);
+      first.lossable = 1;
+      pkt_in_queue.push_back(first);
+      wait_taken(first);
+
+      cell_wait(1);
+      cell_start = cell_cycles + 2000;
+      while (cell_cycles < cell_start + window_cycles) begin
+        if (cell_cycles >= cell_start && !window_open) begin
+          beats_before = tx_beats_window;
+          window_open = 1;
+        end
+        if (pkt_in_queue.size() < 2) begin
+          Frame frame;
+          if (turn % 4 == 0) begin
+            frame = make_frame(0, $urandom_range(4095), moved, 64);
+            frame.lossable = 1;
+          end else begin
+            int candidates[$];
+            foreach (others[i]) if (ctx_plane_model[others[i]] == turn % 4) candidates.push_back(others[i]);
+            frame = make_frame(0, $urandom_range(4095), candidates[(turn / 4) % candidates.size()], 1500);
+          end
+          pkt_in_queue.push_back(frame);
+          turn++;
+        end
+        core_wait(1);
+      end
+      window_open = 0;
+      window = cell_cycles - cell_start;
+      rate = real'(tx_beats_window - beats_before) / real'(window);
+      while (pkt_in_queue.size() > 0) core_wait(10);
+      read_register(R_COUNTER + 16'(4 * C_DISCARDED), discarded_after);
+      $display("FIGURE %s_rate %0.4f", name, rate);
+      $display("FIGURE %s_discarded %0d", name, discarded_after - discarded_before);
+      if (rate < 0.95)
+        fail($sformatf("cell_out carried %0.4f beats per cycle over %0d cell cycles while context %0d waited to leave held plane 0, expected 0.95 or more",
+                       rate, window, moved));
+    endtask
+
+    // after the release the moved context keeps its order and takes its new plane
+    task moved_context_settles(int moved);
+      int plane_before;
+      cell_wait(1);
+      cell_xoff_next = 4'h0;
+      drain();
+      tx_discard_plane[0] = 0;
+      plane_before = plane_cells[ctx_plane_model[moved]];
+      send_frame(moved, 8 + 3 * PAYLOAD);
+      drain();
+      if (plane_cells[ctx_plane_model[moved]] - plane_before != 3)
+        fail($sformatf("%0d cells of context %0d on plane %0d after the release, expected 3", plane_cells[ctx_plane_model[moved]] - plane_before, moved, ctx_plane_model[moved]));
+      check_free_slots();
+    endtask
+
+    // A plane held by XOFF must not starve the others, also while a context waits to move off it.
+    task run_xoff_plane_move();
+      Frame last;
+      tx_consecutive_mode = 1;
+
+      // plane 0 at its cap after an expiry, with cells of context 4 queued on it
+      hold_planes(4'b0001);
+      send_frame(4, 8 + 30 * PAYLOAD);
+      send_frame(0, MAX_PACKET);
+      last = queue_frame(8, 200);
+      wait_taken(last);
+      check_register(R_XOFF, xoff_word(4'b0001, 4'b0001), "xoff status with plane 0 at its cap after an expiry");
+      write_register(R_PLANE + 16'(4 * 4), 32'd1);
+      ctx_plane_model[4] = 1;
+      moved_context_rate(4, 30000, "plane_move_full");
+      moved_context_settles(4);
+
+      // plane 0 holding a single cell, with no cell of context 8 on it
+      cell_wait(1);
+      cell_xoff_next = 4'b0001;
+      cell_wait(10);
+      send_frame(0, 40);
+      while (pkt_in_queue.size() > 0) core_wait(10);
+      core_wait(100);
+      write_register(R_PLANE + 16'(4 * 8), 32'd2);
+      ctx_plane_model[8] = 2;
+      moved_context_rate(8, 30000, "plane_move_one_cell");
+      moved_context_settles(8);
+      $display("FIGURE closing_cells %0d", closing_cells);
+      $display("FIGURE discarded_whole %0d", discarded_whole);
+    endtask
+
+    // The cell side may stop inside a cell for good, so the reset handshake must not wait for cell_in.
+    int reset_ready_most = 0;
+
+    task reset_with_partial_cell(int beats, int reset_cycles, bit core_domain, bit ports_stopped);
+      RxPacket packet = make_rx_packet(1 + beats, 8 + 2 * PAYLOAD);
+      int delivered_before;
+      int cells_before;
+      longint released;
+      int waited;
+      string what;
+      what = $sformatf("reset of %0d cycles with cell_in stopped after %0d of a cell's 4 beats", reset_cycles, beats);
+      what = {core_domain ? "core " : "cell ", what};
+      if (ports_stopped) what = {what, ", pkt_in stopped inside a packet and XOFF on every plane"};
+      if (ports_stopped) begin
+        Frame open = make_frame(0, $urandom_range(4095), 2, 300);
+        open.cut_beats = 2;
+        pkt_in_queue.push_back(open);
+        cell_wait(1);
+        cell_xoff_next = 4'hF;
+      end
+      for (int b = 0; b < beats; b++) feed_raw(b == 0, packet.cells[0].beats[b]);
+      while (cell_in_queue.size() > 0 || pkt_in_queue.size() > 0) cell_wait(1);
+      cell_wait(10 + reset_cycles);
+      mark_all_lossable();
+      mark_open_rx_lossy();
+      if (core_domain) begin
+        core_wait(1);
+        core_rst_n_next = 1'b0;
+        core_in_reset = 1;
+        clear_models(1);
+        core_wait(reset_cycles);
+        core_rst_n_next = 1'b1;
+        core_in_reset = 0;
+        released = core_cycles;
+        core_wait(2);
+        pkt_out_quiet = 1;
+        packets_out_base = data_packets_out;
+      end else begin
+        cell_wait(1);
+        cell_rst_n_next = 1'b0;
+        cell_in_reset = 1;
+        cell_wait(reset_cycles);
+        cell_rst_n_next = 1'b1;
+        cell_in_reset = 0;
+        core_wait(1);
+        released = core_cycles;
+      end
+      while (pkt_in_ready !== 1'b1 && core_cycles - released < 4000) core_wait(1);
+      waited = int'(core_cycles - released);
+
+      // nothing offered before the reset may leave after it
+      for (int c = 0; c < 64; c++) begin
+        tx_expect[c].delete();
+        rx_expect[c].delete();
+      end
+      if (pkt_in_ready !== 1'b1) begin
+        fail($sformatf("pkt_in_ready still low %0d core cycles after a %s; expected high within %0d cycles", waited, what, RESET_READY_CYCLES));
+
+        // both resets together recover the slice, so the next case starts clean
+        cell_xoff_next = 4'h0;
+        reset_both();
+        return;
+      end
+      if (waited > reset_ready_most) reset_ready_most = waited;
+      if (waited > RESET_READY_CYCLES)
+        fail($sformatf("pkt_in_ready rose %0d core cycles after a %s; expected within %0d cycles", waited, what, RESET_READY_CYCLES));
+
+      // a read at once, then traffic in both directions
+      check_register(R_ID, 32'h5341_5202, "ID right after the reset");
+      cell_xoff_next = 4'h0;
+      cell_wait(16);
+      delivered_before = rx_delivered;
+      cells_before = cells_out;
+      send_frame(3, 8 + 2 * PAYLOAD);
+      send_rx_packet(1 + beats, 8 + 2 * PAYLOAD);
+      drain(20000);
+      if (rx_delivered - delivered_before != 1) fail($sformatf("no packet left pkt_out after a %s", what));
+      if (cells_out - cells_before != 2) fail($sformatf("%0d cells left cell_out after a %s, expected 2", cells_out - cells_before, what));
+    endtask
+
+    task run_core_reset_partial_cell();
+      int lengths[3] = '{4, 11, 20};
+
+      // beats 1 to 3 of a cell, and a whole cell
+      for (int beats = 1; beats <= 4; beats++) begin
+        foreach (lengths[i]) reset_with_partial_cell(beats, lengths[i], 1, 0);
+      end
+      reset_with_partial_cell(3, 4, 1, 1);
+      reset_with_partial_cell(2, 6, 0, 0);
+      $display("FIGURE reset_ready_cycles %0d", reset_ready_most);
+      check_free_slots();
+    endtask
+
+    // A configuration sop is a new sop, so it closes an open data packet as a data sop does.
+    int cuts = 0;
+
+    task cut_by_configuration(int context_id, int length, int cut_beats, int commands, int wait_cycles);
+      Frame frame = make_frame(0, $urandom_range(4095), context_id, length);
+      logic [15:0] addresses[$];
+      logic [31:0] values[$];
+      longint start;
+      string cutter = $sformatf("a configuration packet of %0d commands", commands);
+      frame.cut_beats = cut_beats;
+      pkt_in_queue.push_back(frame);
+      if (commands == 1) cutter = "a configuration packet of one command";
+      for (int k = 0; k < commands; k++) addresses.push_back(R_ID);
+      start = core_cycles;
+      read_registers(addresses, values);
+      cuts++;
+      while (tx_expect[context_id].size() > 0 && core_cycles - start < wait_cycles) core_wait(1);
+      if (tx_expect[context_id].size() > 0)
+        fail($sformatf("closing cell (%s) has not left cell_out %0d core cycles after a context %0d packet was cut after %0d beats by %s; expected it queued at the cut",
+                       tx_expect[context_id][$].text(), wait_cycles, context_id, cut_beats, cutter));
+      check_register(R_COUNTER + 16'(4 * C_CUT_SHORT), 32'(cuts), "cut-short packets");
+    endtask
+
+    task run_config_cut();
+      int held_before[4];
+      int held_after;
+      realtime start;
+
+      // inside the first cell, and at a cell boundary
+      cut_by_configuration(0, 64, 3, 1, 2000);
+      send_frame(0, 100);
+      drain();
+      cut_by_configuration(0, 300, 4, 3, 2000);
+      send_frame(0, 100);
+      drain();
+
+      // cells of planes 1 to 3 queued behind XOFF while the cut packet on plane 0 is on cell_out
+      cell_wait(1);
+      cell_xoff_next = 4'b1110;
+      cell_wait(10);
+      for (int p = 1; p < 4; p++) send_frame(p, 8 + 6 * PAYLOAD);
+      while (pkt_in_queue.size() > 0) core_wait(1);
+      core_wait(100);
+      foreach (held_before[p]) held_before[p] = plane_cells[p];
+      fork
+        cut_by_configuration(4, 600, 12, 2, 4000);
+        begin
+          start = $realtime;
+          while (plane_cells[0] == held_before[0] && $realtime - start < 2000.0) core_wait(1);
+          if (plane_cells[0] == held_before[0]) fail("no cell of the packet on plane 0 left cell_out");
+          cell_wait(1);
+          cell_xoff_next = 4'h0;
+        end
+      join
+      held_after = 0;
+      for (int p = 1; p < 4; p++) held_after += plane_cells[p] - held_before[p];
+      if (held_after != 18)
+        fail($sformatf("%0d of 18 cells queued on planes 1 to 3 left cell_out after their XOFF was released, behind a plane 0 packet cut by a configuration packet",
+                       held_after));
+      send_frame(4, 100);
+      drain();
+      $display("FIGURE configuration_cuts %0d", cuts);
+      know_counters('{C_DATA_IN, C_CELLS_QUEUED, C_PACKETS_QUEUED, C_OVERSIZE, C_CUT_SHORT, C_DISCARDED, C_TX_BAD_CONTEXT});
+      expected_counter[C_CELLS_SENT] = cells_out - cells_out_base;
+      counter_known[C_CELLS_SENT] = 1;
+      check_counters();
+      check_free_slots();
+    endtask
+
   endclass
 
   Bench bench = new();
@@ -2627,14 +3132,16 @@ module sar_slice_tb;
     end
   end
 
-  // watchdog
+  // watchdog, restarted by every test of a run
   initial begin
     #1;
-    #(real'(limit_ns));
-    if (!finished) begin
-      $display("MISMATCH watchdog expired after %0d ns in test %s", limit_ns, test_name);
-      $display("BENCH FAIL");
-      $finish;
+    forever begin
+      #(1000.0);
+      if (!finished && $realtime - test_start > real'(test_budget_ns)) begin
+        $display("MISMATCH watchdog expired after %0d ns in test %s", test_budget_ns, current_test);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end
   end
 
@@ -2888,21 +3395,42 @@ module sar_slice_tb;
       if (c != 16'h29B1) fail("bench CRC reference wrong");
     end
     bench.reset_both();
-    case (test_name)
-      "workload": bench.run_workload();
-      "core_reset": bench.run_domain_reset(1);
-      "cell_reset": bench.run_domain_reset(0);
-      "rx_errors": bench.run_rx_errors();
-      "rx_timeout": bench.run_rx_timeout();
-      "rx_slots": bench.run_rx_slots();
-      "rx_admission": bench.run_rx_admission();
-      "xoff": bench.run_xoff();
-      "config": bench.run_config();
-      "backpressure": bench.run_backpressure();
-      "tx_errors": bench.run_tx_errors();
-      "plane_discard": bench.run_plane_discard();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    begin
+      string tests[$];
+      int from = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          tests.push_back(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+      end
+      foreach (tests[i]) begin
+        if (i > 0) bench.next_test();
+        current_test = tests[i];
+        test_start = $realtime;
+        test_budget_ns = limit_ns;
+        case (current_test)
+          "workload": bench.run_workload();
+          "core_reset": bench.run_domain_reset(1);
+          "cell_reset": bench.run_domain_reset(0);
+          "rx_errors": bench.run_rx_errors();
+          "rx_timeout": bench.run_rx_timeout();
+          "rx_slots": bench.run_rx_slots();
+          "rx_admission": bench.run_rx_admission();
+          "xoff": bench.run_xoff();
+          "config": bench.run_config();
+          "backpressure": bench.run_backpressure();
+          "tx_errors": bench.run_tx_errors();
+          "plane_discard": bench.run_plane_discard();
+          "rx_timeout_max": bench.run_rx_timeout_max();
+          "rx_discard_age": bench.run_rx_discard_age();
+          "xoff_plane_move": bench.run_xoff_plane_move();
+          "core_reset_partial_cell": bench.run_core_reset_partial_cell();
+          "config_cut": bench.run_config_cut();
+          default: fail($sformatf("unknown test %s", current_test));
+        endcase
+      end
+    end
     bench.finish_run();
   end
 
