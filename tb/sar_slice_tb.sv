@@ -3036,6 +3036,7 @@ module sar_slice_tb;
       int held_before[4];
       int held_after;
       realtime start;
+      longint released;
 
       // inside the first cell, and at a cell boundary
       cut_by_configuration(0, 64, 3, 1, 2000);
@@ -3061,12 +3062,16 @@ module sar_slice_tb;
           if (plane_cells[0] == held_before[0]) fail("no cell of the packet on plane 0 left cell_out");
           cell_wait(1);
           cell_xoff_next = 4'h0;
+          released = core_cycles;
         end
       join
-      held_after = 0;
-      for (int p = 1; p < 4; p++) held_after += plane_cells[p] - held_before[p];
+      do begin
+        held_after = 0;
+        for (int p = 1; p < 4; p++) held_after += plane_cells[p] - held_before[p];
+        if (held_after < 18) core_wait(1);
+      end while (held_after < 18 && core_cycles - released < 3000);
       if (held_after != 18)
-        fail($sformatf("%0d of 18 cells queued on planes 1 to 3 left cell_out after their XOFF was released, behind a plane 0 packet cut by a configuration packet",
+        fail($sformatf("%0d of 18 cells queued on planes 1 to 3 left cell_out within 3000 core cycles of their XOFF release, behind a plane 0 packet cut by a configuration packet",
                        held_after));
       send_frame(4, 100);
       drain();
