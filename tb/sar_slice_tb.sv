@@ -2383,8 +2383,8 @@ module sar_slice_tb;
       check_register(R_XOFF, 32'd0, "xoff status after plane 1 drained");
     endtask
 
-    // Context 0 moves from plane 0 to plane 1 while both are full. Its packets belong to plane 0 until
-    // one of its cells is queued on plane 1.
+    // Context 0 moves from plane 0 to plane 1 while both are full. Until one of its cells is queued on plane 1,
+    // its packets are judged by plane 0 while plane 0 holds cells, and by plane 1 once plane 0 is empty.
     task discard_bit_plane_change();
       logic [15:0] addresses[$];
       logic [31:0] values[$];
@@ -2419,9 +2419,9 @@ module sar_slice_tb;
       if (waited >= 100) fail($sformatf("packet on a discarding plane taken in %0d cycles", waited));
       check_register(R_COUNTER + 16'(4 * C_DISCARDED), discarded + 2, "discarded packets");
 
-      // context 0 itself still waits for the limit, as its change is pending
+      // held plane 0 cannot empty, so after that expiry context 0 is discarded at once too
       send_timed(0, 200, waited);
-      if (waited < 300) fail($sformatf("packet with a plane change pending taken in %0d cycles on a discarding plane", waited));
+      if (waited >= 100) fail($sformatf("packet waiting to leave held plane 0 after an expiry there taken in %0d cycles, expected at once", waited));
       check_register(R_COUNTER + 16'(4 * C_DISCARDED), discarded + 3, "discarded packets");
 
       // plane 0 drains and its bit clears, while context 0 still waits for plane 1
@@ -2436,9 +2436,14 @@ module sar_slice_tb;
       send_timed(0, 200, waited);
       if (waited < 300) fail($sformatf("packet waiting for its new plane taken in %0d cycles, before the discard limit", waited));
       read_registers(addresses, values);
-      if (values[0] !== xoff_word(4'b0010, 4'b0000))
-        fail($sformatf("register 0010 reads %08h while context 0 is discarded on its way to plane 1, expected %08h", values[0], xoff_word(4'b0010, 4'b0000)));
+      if (values[0] !== xoff_word(4'b0010, 4'b0010))
+        fail($sformatf("register 0010 reads %08h after an expiry waiting for full plane 1, expected %08h", values[0], xoff_word(4'b0010, 4'b0010)));
       if (values[2] !== discarded + 4) fail($sformatf("discarded packets %0d, expected %0d", values[2], discarded + 4));
+
+      // plane 1 now discards, and so judges context 0's next packet
+      send_timed(0, 200, waited);
+      if (waited >= 100) fail($sformatf("packet waiting for discarding plane 1 taken in %0d cycles, expected at once", waited));
+      check_register(R_COUNTER + 16'(4 * C_DISCARDED), discarded + 5, "discarded packets");
 
       // plane 1 drains and context 0 moves to it
       plane_before = plane_cells[1];
@@ -2814,11 +2819,12 @@ module sar_slice_tb;
       check_free_slots();
     endtask
 
-    // 64-byte packets of the moved context, each followed by a 1500-byte packet for each of planes 1 to 3,
-    // with pkt_in and cell_out never stalled by the bench
-    task moved_context_rate(int moved, int window_cycles, string name);
+    // 64-byte packets of the moved context, each followed by a 1500-byte packet for each plane that XOFF does
+    // not hold, with pkt_in and cell_out never stalled by the bench
+    task moved_context_rate(int moved, int held, int window_cycles, string name);
       Frame first;
       int others[$];
+      int planes[$];
       int turn = 0;
       longint beats_before;
       longint cell_start;
@@ -2826,7 +2832,8 @@ module sar_slice_tb;
       real rate;
       logic [31:0] discarded_before;
       logic [31:0] discarded_after;
-      for (int c = 0; c < CONTEXTS; c++) if (c != moved && ctx_plane_model[c] != 0) others.push_back(c);
+      for (int c = 0; c < CONTEXTS; c++) if (c != moved && ctx_plane_model[c] != held) others.push_back(c);
+      for (int p = 0; p < 4; p++) if (p != held) planes.push_back(p);
       read_register(R_COUNTER + 16'(4 * C_DISCARDED), discarded_before);
 
       // the first packet may wait for the discard limit
@@ -2849,7 +2856,7 @@ module sar_slice_tb;
             frame.lossable = 1;
           end else begin
             int candidates[$];
-            foreach (others[i]) if (ctx_plane_model[others[i]] == turn % 4) candidates.push_back(others[i]);
+            foreach (others[i]) if (ctx_plane_model[others[i]] == planes[turn % 4 - 1]) candidates.push_back(others[i]);
             frame = make_frame(0, $urandom_range(4095), candidates[(turn / 4) % candidates.size()], 1500);
           end
           pkt_in_queue.push_back(frame);
@@ -2865,8 +2872,8 @@ module sar_slice_tb;
       $display("FIGURE %s_rate %0.4f", name, rate);
       $display("FIGURE %s_discarded %0d", name, discarded_after - discarded_before);
       if (rate < 0.95)
-        fail($sformatf("cell_out carried %0.4f beats per cycle over %0d cell cycles while context %0d waited to leave held plane 0, expected 0.95 or more",
-                       rate, window, moved));
+        fail($sformatf("cell_out carried %0.4f beats per cycle over %0d cell cycles while context %0d waited for its move to or from held plane %0d, expected 0.95 or more",
+                       rate, window, moved, held));
     endtask
 
     // after the release the moved context keeps its order and takes its new plane
@@ -2875,7 +2882,7 @@ module sar_slice_tb;
       cell_wait(1);
       cell_xoff_next = 4'h0;
       drain();
-      tx_discard_plane[0] = 0;
+      foreach (tx_discard_plane[p]) tx_discard_plane[p] = 0;
       plane_before = plane_cells[ctx_plane_model[moved]];
       send_frame(moved, 8 + 3 * PAYLOAD);
       drain();
@@ -2884,7 +2891,7 @@ module sar_slice_tb;
       check_free_slots();
     endtask
 
-    // A plane held by XOFF must not starve the others, also while a context waits to move off it.
+    // A plane held by XOFF must not starve the others, also while a context waits to move off it or onto it.
     task run_xoff_plane_move();
       Frame last;
       tx_consecutive_mode = 1;
@@ -2898,7 +2905,7 @@ module sar_slice_tb;
       check_register(R_XOFF, xoff_word(4'b0001, 4'b0001), "xoff status with plane 0 at its cap after an expiry");
       write_register(R_PLANE + 16'(4 * 4), 32'd1);
       ctx_plane_model[4] = 1;
-      moved_context_rate(4, 30000, "plane_move_full");
+      moved_context_rate(4, 0, 30000, "plane_move_full");
       moved_context_settles(4);
 
       // plane 0 holding a single cell, with no cell of context 8 on it
@@ -2910,8 +2917,19 @@ module sar_slice_tb;
       core_wait(100);
       write_register(R_PLANE + 16'(4 * 8), 32'd2);
       ctx_plane_model[8] = 2;
-      moved_context_rate(8, 30000, "plane_move_one_cell");
+      moved_context_rate(8, 0, 20000, "plane_move_one_cell");
       moved_context_settles(8);
+
+      // plane 0 empty, and context 12 moved to plane 3, which is held at its cap after an expiry
+      hold_planes(4'b1000);
+      send_frame(3, MAX_PACKET);
+      last = queue_frame(7, 200);
+      wait_taken(last);
+      check_register(R_XOFF, xoff_word(4'b1000, 4'b1000), "xoff status with plane 3 at its cap after an expiry");
+      write_register(R_PLANE + 16'(4 * 12), 32'd3);
+      ctx_plane_model[12] = 3;
+      moved_context_rate(12, 3, 20000, "plane_move_to_held");
+      moved_context_settles(12);
       $display("FIGURE closing_cells %0d", closing_cells);
       $display("FIGURE discarded_whole %0d", discarded_whole);
     endtask
