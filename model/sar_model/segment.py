@@ -11,24 +11,35 @@ ORDINARY_PLACES = PLANE_CAP - 1
 
 @dataclass
 class PlaneState:
-    """Cells held per plane and the discard flags that register 0x0010 shows in bits 7:4."""
+    """Cells held per plane and the discard flags that register 0x0010 shows in bits 7:4.
+
+    discarding: an expiry while the plane was at its cap, held until the plane is below 63 cells.
+    drained: an expiry of a packet whose context waited to leave the plane, held until the plane is empty.
+    """
     cells: list = field(default_factory=lambda: [0] * PLANES)
     discarding: list = field(default_factory=lambda: [False] * PLANES)
+    drained: list = field(default_factory=lambda: [False] * PLANES)
 
     def expire(self, plane):
         self.discarding[plane] = True
 
+    def expire_leaving(self, plane):
+        self.discarding[plane] = True
+        self.drained[plane] = True
+
     def settle(self):
-        """One cycle later: a plane below 63 cells stops discarding."""
+        """One cycle later: a plane below 63 cells stops discarding, and an empty plane forgets its drain expiry."""
         for plane in range(PLANES):
             if self.cells[plane] < ORDINARY_PLACES:
                 self.discarding[plane] = False
+            if self.cells[plane] == 0:
+                self.drained[plane] = False
 
-    def at_once(self, plane, change_pending):
-        return not change_pending and self.discarding[plane] and self.cells[plane] >= ORDINARY_PLACES
+    def at_once(self, plane):
+        return self.discarding[plane] and self.cells[plane] >= ORDINARY_PLACES
 
     def bits(self):
-        return sum(1 << plane for plane in range(PLANES) if self.discarding[plane])
+        return sum(1 << plane for plane in range(PLANES) if self.discarding[plane] or self.drained[plane])
 
 
 @dataclass
@@ -53,8 +64,25 @@ class Segmenter:
     def change_pending(self, context):
         return self.owning_plane(context) != self.plane_of(context)
 
+    def leaving(self, planes, context):
+        """The context's plane change waits for its old plane, which still holds cells."""
+        return self.change_pending(context) and planes.cells[self.owning_plane(context)] > 0
+
+    def at_once(self, planes, context):
+        """The context's next packet is discarded without waiting for the discard limit.
+
+        A context that waits to leave a plane is judged by that plane's drain expiry, because a plane held by
+        XOFF may never empty. Otherwise the plane that its next cell would join judges it.
+        """
+        if self.leaving(planes, context):
+            return planes.drained[self.owning_plane(context)]
+        return planes.at_once(self.plane_of(context))
+
     def expire(self, planes, context):
-        planes.expire(self.owning_plane(context))
+        if self.leaving(planes, context):
+            planes.expire_leaving(self.owning_plane(context))
+        else:
+            planes.expire(self.plane_of(context))
 
     def next_sequence(self, context):
         value = self.sequence.get(context, 0)

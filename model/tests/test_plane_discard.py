@@ -19,10 +19,10 @@ def test_flag_holds_down_to_63_cells():
     assert read_xoff_word(planes, 0x2) == 0x22
     planes.cells[1] = 63
     planes.settle()
-    assert planes.bits() == 0x2 and planes.at_once(1, change_pending=False)
+    assert planes.bits() == 0x2 and planes.at_once(1)
     planes.cells[1] = 62
     planes.settle()
-    assert planes.bits() == 0 and not planes.at_once(1, change_pending=False)
+    assert planes.bits() == 0 and not planes.at_once(1)
     planes.cells[1] = 63
     planes.settle()
     assert planes.bits() == 0
@@ -37,38 +37,69 @@ def test_expiry_below_63_cells_clears_a_cycle_later():
     assert planes.bits() == 0
 
 
-def test_pending_plane_change_charges_the_old_plane():
+def test_pending_plane_change_is_judged_by_the_plane_it_waits_for():
     segmenter = Segmenter()
     planes = PlaneState()
     planes.cells[0] = 63
     planes.cells[1] = 63
     segmenter.plane[0] = 1
-    assert segmenter.change_pending(0)
+    assert segmenter.change_pending(0) and segmenter.leaving(planes, 0)
 
-    # both planes full: the packet expires on plane 0, which stays discarding
-    assert not planes.at_once(segmenter.owning_plane(0), segmenter.change_pending(0))
+    # both planes full: the packet waits to leave plane 0 and expires there
+    assert not segmenter.at_once(planes, 0)
     assert segmenter.segment(packet(200, 0), discard_after=0) == []
     segmenter.expire(planes, 0)
     planes.settle()
     assert read_xoff_word(planes, 0x3) == 0x13
-    assert planes.at_once(segmenter.owning_plane(8), segmenter.change_pending(8))
+    assert segmenter.at_once(planes, 8)
+    assert segmenter.at_once(planes, 0)
 
-    # plane 0 drains, and the next packet still waits for plane 1 and is discarded
+    # plane 0 drains, and plane 1, which the packet now waits for, judges it and takes the expiry
     planes.cells[0] = 0
     planes.settle()
-    assert segmenter.change_pending(0)
+    assert read_xoff_word(planes, 0x2) == 0x02
+    assert segmenter.change_pending(0) and not segmenter.leaving(planes, 0)
+    assert not segmenter.at_once(planes, 0)
     assert segmenter.segment(packet(200, 0), discard_after=0) == []
     segmenter.expire(planes, 0)
     planes.settle()
-    assert read_xoff_word(planes, 0x2) == 0x02
+    assert read_xoff_word(planes, 0x2) == 0x22
+    assert segmenter.at_once(planes, 0) and segmenter.at_once(planes, 5)
     assert segmenter.counters["discarded_packets"] == 2
 
     # plane 1 drains and the context moves, with no sequence number used by the discards
     planes.cells[1] = 0
+    planes.settle()
+    assert not segmenter.at_once(planes, 0)
     cells = segmenter.segment(packet(200, 0))
     assert [cell.plane for cell in cells] == [1] * 4
     assert [cell.sequence for cell in cells] == [0, 1, 2, 3]
     assert not segmenter.change_pending(0) and segmenter.owning_plane(0) == 1
+
+
+def test_leaving_a_held_plane_waits_for_one_expiry_only():
+    segmenter = Segmenter()
+    planes = PlaneState()
+    planes.cells[0] = 1
+    segmenter.plane[8] = 2
+
+    # one cell held on plane 0 is enough to keep the change waiting
+    assert segmenter.leaving(planes, 8) and not segmenter.at_once(planes, 8)
+    segmenter.expire(planes, 8)
+    planes.settle()
+    assert read_xoff_word(planes, 0x1) == 0x11
+    for _ in range(3):
+        assert segmenter.at_once(planes, 8)
+
+    # contexts that stay on plane 0 still have its free places
+    assert not segmenter.at_once(planes, 0)
+
+    # plane 0 empties, and the context's next packet goes to plane 2
+    planes.cells[0] = 0
+    planes.settle()
+    assert planes.bits() == 0 and not segmenter.at_once(planes, 8)
+    cells = segmenter.segment(packet(100, 8))
+    assert [cell.plane for cell in cells] == [2, 2]
 
 
 def test_closing_cell_moves_the_context():
