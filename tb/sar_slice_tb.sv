@@ -2830,11 +2830,8 @@ module sar_slice_tb;
       longint cell_start;
       longint window;
       real rate;
-      logic [31:0] discarded_before;
-      logic [31:0] discarded_after;
       for (int c = 0; c < CONTEXTS; c++) if (c != moved && ctx_plane_model[c] != held) others.push_back(c);
       for (int p = 0; p < 4; p++) if (p != held) planes.push_back(p);
-      read_register(R_COUNTER + 16'(4 * C_DISCARDED), discarded_before);
 
       // the first packet may wait for the discard limit
       first = make_frame(0, $urandom_range(4095), moved, 64);
@@ -2868,9 +2865,7 @@ module sar_slice_tb;
       window = cell_cycles - cell_start;
       rate = real'(tx_beats_window - beats_before) / real'(window);
       while (pkt_in_queue.size() > 0) core_wait(10);
-      read_register(R_COUNTER + 16'(4 * C_DISCARDED), discarded_after);
       $display("FIGURE %s_rate %0.4f", name, rate);
-      $display("FIGURE %s_discarded %0d", name, discarded_after - discarded_before);
       if (rate < 0.95)
         fail($sformatf("cell_out carried %0.4f beats per cycle over %0d cell cycles while context %0d waited for its move to or from held plane %0d, expected 0.95 or more",
                        rate, window, moved, held));
@@ -2930,8 +2925,6 @@ module sar_slice_tb;
       ctx_plane_model[12] = 3;
       moved_context_rate(12, 3, 20000, "plane_move_to_held");
       moved_context_settles(12);
-      $display("FIGURE closing_cells %0d", closing_cells);
-      $display("FIGURE discarded_whole %0d", discarded_whole);
     endtask
 
     // The cell side may stop inside a cell for good, so the reset handshake must not wait for cell_in.
