@@ -2786,16 +2786,17 @@ module sar_slice_tb;
       for (int step = 0; step < 15; step++) begin
         wait_for_cycle(base + 1000 * step);
         if (step == 0) begin
+          feed_timed(packets[9].cells[0]);
           feed_timed(packets[11].cells[0]);
           feed_timed(packets[11].cells[2]);
           feed_timed(packets[12].cells[0]);
           feed_timed(packets[13].cells[0]);
+          feed_timed(packets[14].cells[0]);
+        end else begin
+          if (step <= 10) feed_timed(packets[9].cells[step + 3]);
+          if (step <= 6) feed_timed(packets[14].cells[step + 1]);
         end
-        if (step == 0) feed_timed(packets[9].cells[0]);
-        else if (step <= 10) feed_timed(packets[9].cells[step + 3]);
         if (step < packets[10].cells.size()) feed_timed(packets[10].cells[step]);
-        if (step == 0) feed_timed(packets[14].cells[0]);
-        else if (step <= 6) feed_timed(packets[14].cells[step + 1]);
         if (step == 1) begin
           wait_for_cycle(base + 1800);
           feed_timed(packets[12].cells[2]);
