@@ -112,17 +112,17 @@ Second review
      - Changing a context's plane register while its cells are queued reorders or destroys packets
      - medium
      - a new plane takes effect only when the old plane's queue is empty
-     - config
+     - config; xoff_plane_move (the moved context keeps its sequence on its new plane)
    * - 6
      - One plane in XOFF reduces the other three to a few percent of the port rate
      - high
-     - after one expiry, later packets for that plane are discarded at once until its queue falls below the cap
-     - xoff
+     - after one expiry, later packets for that plane are discarded at once until its queue falls below the cap; a packet whose plane change waits for a held old plane is discarded at once after one such expiry, until the old plane is empty
+     - xoff; xoff_plane_move (0.95 or more of the port rate with the old plane held full, holding one cell, and with a context moved onto a held plane)
 
-Release 1.1 ECO
----------------
+Release 1.1
+-----------
 
-Release 1.1 changes register 0x0010 and the identification register by an ECO on release 1.0.1's layout (the README's Release 1.1 section). The ECO's plan was checked against these cases before the ECO stage was written.
+Release 1.1 reads each plane's discard state in register 0x0010. This case was worked through the change before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -134,29 +134,9 @@ Release 1.1 changes register 0x0010 and the identification register by an ECO on
      - fix
      - covered by
    * - 1
-     - The ECO is made on a database other than the released one, such as a rebuild whose stages drifted or an experiment's database, and the hand-off no longer matches the chip's copy of release 1.0.1
-     - high
-     - ``make eco-start`` runs ``make compare-digests`` before the ECO stage reads its start, and the ECO's frozen table starts from that same database
-     - ``make eco-start`` (fails on a folder that is not release 1.0.1's build, ``runs/checks_seen_to_fail.rst``); the frozen check of the ECO's sign-off (runs 17 and 18)
-   * - 2
-     - A reroute of every net moves the clock nets' wires, and the skew and hold margins move with them
-     - high
-     - only the ECO's own nets are routed, in a scratch session where every other net is held as special wires, and only their wires are written back
-     - ``scripts/eco_compare.py`` in every ECO stage (fails on any other net whose wires changed and on any moved start cell); the nets_rerouted goal; the clock check at SS and FF (run 18)
-   * - 3
-     - A start cell that the ECO removes to make room fails the placement keep
+     - A packet whose context has a plane change pending expires, and its expiry sets a bit that clears once the old plane is below 63 cells, so software can read 0 while the context's packets are still discarded
      - medium
-     - the new gates take the places of LVT decap cells only, and no logic cell is removed; the placement keep does not count decap and filler cells (an except list naming the removed decaps matched no change, run 17), so ``scripts/eco_compare.py`` and the run record list them by name
-     - frozen check with the cells_moved and cells_removed goals; ``scripts/eco_compare.py`` (run 18)
-   * - 4
-     - A sign-off configuration with no rows in ``runs/signoff.csv`` passes its record check as not applicable, so nothing holds its figures
-     - medium
-     - the ECO configuration's rows are written once with ``--record`` on the ECO's flow before the release run
-     - record check of the ECO configuration's release bars (run 18)
-   * - 5
-     - A packet whose context has a plane change pending expires: its expiry sets the old plane's discard bit, which clears once that queue is below 63 cells, so software can read 0 while the context's packets still wait for the new plane and are discarded
-     - medium
-     - the interface's "plane after an expiry" row gives this behaviour as the RTL has it, and the packet is never discarded at once
+     - a packet belongs to its old plane while that queue is not empty and to its new plane after; bit 4+p is set while either discard rule of the interface's "plane after an expiry" row discards packets of plane p at once
      - ``+test=plane_discard`` (its pending plane change part); unit ``segmenter_tb``; the reference model's plane discard tests
 
 Model counterexamples

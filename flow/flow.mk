@@ -205,9 +205,10 @@ scan-shift:
 	$(call need,$(SCAN_NETLIST))
 	scripts/scan_shift.sh $(SCAN_NETLIST) $(FLOW_DIR)/scan_shift
 
+XPROP_NETLIST ?= $(FLOW_DIR)/synth.v
 xprop:
-	$(call need,$(FLOW_DIR)/synth.v)
-	scripts/xprop_reset.sh $(FLOW_DIR)/synth.v $(FLOW_DIR)/xprop
+	$(call need,$(XPROP_NETLIST))
+	scripts/xprop_reset.sh $(XPROP_NETLIST) $(FLOW_DIR)/xprop_$(basename $(notdir $(XPROP_NETLIST)))
 
 # checks that CI runs on the database from global placement
 # global placement does not keep the macros' keep-outs, so the checks read the legalised database

@@ -3,10 +3,10 @@ set -uo pipefail
 if [ $# -ne 2 ] && [ $# -ne 3 ]; then
   echo "usage: scripts/release.sh COMMIT WORK [START_FLOW]"
   echo "  clones COMMIT into WORK/checkout with build/ pointing at WORK/build (WORK must not exist yet), runs"
-  echo "  make signoff there (release 1.0.1's flow from an empty folder, then release 1.1's ECO) and then the sign-off"
-  echo "  command's release bars of both configurations; each step's log, exit status and wall time land in WORK"
-  echo "  START_FLOW: the flow folder of an earlier build of release 1.0.1, copied into WORK/build/flow; make"
-  echo "  compare-digests must pass on it, and only the ECO, its sign-off and its release bars are then run"
+  echo "  make signoff there and then the sign-off command's release bars; each step's log, exit status and wall"
+  echo "  time land in WORK"
+  echo "  START_FLOW: the flow folder of an earlier build from the same sources, copied into WORK/build/flow, so"
+  echo "  that make signoff rebuilds only the stages whose inputs differ in content"
   exit 2
 fi
 commit=$1
@@ -40,25 +40,12 @@ step() {
   return $status
 }
 
-if [ -z "$start_flow" ]; then
-  step signoff_all make signoff
-  tail -1 "$work/signoff_all.log"
-  cp build/signoff/sar_slice/report.json "$work/report_run.json" 2>/dev/null
-  cp build/signoff/sar_slice_eco/report.json "$work/report_eco_run.json" 2>/dev/null
-  step release signoff run signoff/sar_slice.toml --release -j "${SIGNOFF_JOBS:-6}"
-  tail -1 "$work/release.log"
-  step release_eco signoff run signoff/sar_slice_eco.toml --release -j "${SIGNOFF_JOBS:-6}"
-  tail -1 "$work/release_eco.log"
-  exit 0
+if [ -n "$start_flow" ]; then
+  step start_copy cp -a "$start_flow" build/flow
 fi
-
-# release 1.1 from an earlier build of release 1.0.1
-step start_copy cp -a "$start_flow" build/flow
-step start_compare make compare-digests || { cat "$work/start_compare.log"; exit 1; }
-cat "$work/start_compare.log"
-step eco_signoff make eco-signoff
-tail -1 "$work/eco_signoff.log"
-cp build/signoff/sar_slice_eco/report.json "$work/report_eco_run.json" 2>/dev/null
-step release_eco signoff run signoff/sar_slice_eco.toml --release -j "${SIGNOFF_JOBS:-6}"
-tail -1 "$work/release_eco.log"
+step signoff_all make signoff
+tail -1 "$work/signoff_all.log"
+cp build/signoff/sar_slice/report.json "$work/report_run.json" 2>/dev/null
+step release signoff run signoff/sar_slice.toml --release -j "${SIGNOFF_JOBS:-6}"
+tail -1 "$work/release.log"
 exit 0

@@ -34,9 +34,11 @@ check floorplan make check-floorplan THREADS="$threads"
 check clock make check-clock CLOCK_STAGE=final THREADS="$threads"
 check scan_shift make scan-shift SCAN_NETLIST=build/flow/final.v THREADS="$threads"
 check xprop make xprop THREADS="$threads"
+check xprop_final make xprop XPROP_NETLIST=build/flow/final.v THREADS="$threads"
 check model_tests python3 -m pytest -q model/tests
 check unit bash tests/unit/run.sh
 check murphi make model
+check model_readback make model-readback THREADS="$threads"
 
 # SIGNOFF_ARGS passes more options to the sign-off command, for example --record to write runs/signoff.csv
 run signoff run signoff/sar_slice.toml -j "${SIGNOFF_JOBS:-6}" ${SIGNOFF_ARGS:-}
