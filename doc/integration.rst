@@ -39,7 +39,7 @@ Clocks and resets
 
 core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree, described in the specification's clock-tree section (a three-level trunk from the pin, branches balanced to a target, the memories targeted 20 ps ahead of the registers), adds its insertion delay, which the specification limits to 350 ps at SS. On the released block (release 1.0.1: run 16, commit 5081fbc) with extracted parasitics, core_clk reaches its registers and memories at 254.8 to 326.0 ps at SS (register median 288.8 ps, memories 255.8 to 298.5 ps) and 171.3 to 224.6 ps at FF (register median 200.7 ps, memories 178.2 to 205.8 ps), and cell_clk at 177.8 to 249.3 ps at SS (median 223.2 ps) and 114.6 to 167.8 ps at FF (median 140.0 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks in run 16, without derate, are 269.9 ps (core_clk) and 205.9 ps (cell_clk) at SS, 214.8 and 156.1 ps at TT, and 186.5 and 130.7 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release that it takes. Since release 1.0.1 the build repeats, so a rebuild of its commit gives the same arrivals; a later change to the layout moves them. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
 
-Both reset pins are asynchronous, active low, and synchronised inside the block. Each must be held low for at least four cycles of its own clock. Either domain may be reset alone. The first transfer after a reset is accepted once pkt_in_ready rises, about ten cycles after the later of the two domains leaves reset.
+Both reset pins are asynchronous, active low, and synchronised inside the block. Each must be held low for at least four cycles of its own clock. Either domain may be reset alone. The first transfer after a reset is accepted once pkt_in_ready rises, within 22 core cycles of the later reset pin's rise while the ports are idle (interface chapter, Resets).
 
 Timing budgets
 --------------

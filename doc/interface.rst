@@ -119,6 +119,8 @@ Ports
      - shift
      - twelve scan chains, 0 to 9 on core_clk and 10 and 11 on cell_clk
 
+A beat offered on pkt_in, pkt_out or cell_out stays offered and unchanged until it is taken. The MAC must keep to this on pkt_in, and on pkt_out and cell_out only a reset of the port's own domain withdraws an offered beat.
+
 Packets
 -------
 
@@ -147,7 +149,7 @@ pkt_in_ready is low while either domain is in reset or while the reset handshake
 Cells
 -----
 
-A cell is four beats with sop on beat 0. Beat 0 carries the 8-byte header in bits 63:0 and payload bytes 0 to 7 in bits 127:64. Beat b (1 to 3) carries payload bytes 16b-8 to 16b+7.
+A cell is four beats with sop on beat 0. cell_in may pause between the beats of a cell. Beat 0 carries the 8-byte header in bits 63:0 and payload bytes 0 to 7 in bits 127:64. Beat b (1 to 3) carries payload bytes 16b-8 to 16b+7.
 
 .. list-table:: Cell header (bits of beat 0)
    :header-rows: 1
@@ -184,6 +186,8 @@ A data packet of length L carries P = L - 8 payload bytes in ceil(P/56) cells. C
 
 Cells of one context stay in order, because all of them travel on one plane and a plane queue is first in, first out. The TX scheduler serves planes round robin at packet boundaries, so the cells of one packet leave back to back unless XOFF stops the plane. It leaves a plane at a cell boundary when that plane's cell_xoff bit is set or its plane enable is 0.
 
+After cell_xoff[p] rises, at most five more cells of plane p start on cell_out, besides a cell in progress. The TX scheduler reserves a TX FIFO entry for every beat that it reads, so the 16 entries hold at most four cells that have not started. One more cell can leave the plane queue before the XOFF level has passed its cell_clk register and its two-flop synchroniser into the core domain.
+
 Special cases on transmit:
 
 .. list-table::
@@ -193,9 +197,9 @@ Special cases on transmit:
    * - case
      - behaviour
    * - packet over 9216 bytes
-     - closed at 9216 bytes with last and abort on its closing cell, remaining beats discarded and counted
+     - closed at 9216 bytes with last and abort on its closing cell, remaining beats discarded and counted. A packet that reaches 9216 bytes without eop is over-length, whatever follows.
    * - new sop before eop
-     - the open packet is closed the same way (a closing cell with last and abort), and the new packet starts; the closing cell of a cut or an over-length packet is an ordinary cell, and only the closing cell of a discard-limit expiry uses the kept place
+     - the open packet is closed the same way (a closing cell with last and abort), and the new packet starts; the closing cell of a cut or an over-length packet is an ordinary cell, and only the closing cell of a discard-limit expiry uses the kept place. A cut at a cell boundary adds a closing cell of length 1, whose payload byte is 0.
    * - plane at its cap
      - a plane queue holds at most 64 cells, and ordinary cells may use 63 of them, so one place is always kept for a closing cell. A cell counts in its plane's queue from the allocation of its slot until the grant of its last read, as in the free-slot count.
    * - discard limit expires
@@ -203,14 +207,14 @@ Special cases on transmit:
    * - plane after an expiry
      - once the discard limit has expired for a plane, later packets for that plane are discarded at once until its queue falls below 63 cells, and bit 4+p of register 0x0010 is set for plane p over that time. A packet whose context has a plane change pending belongs to its old plane. Its expiry sets the old plane's bit, which clears again once that queue is below 63 cells (one cycle later if it already is), so software can read 0 while the context's packets wait for the new plane and are discarded. Such a packet is never discarded at once and always waits for the discard limit.
    * - context of 16 or more, or TX disabled
-     - the whole packet is dropped and counted, and no cell is sent
+     - the whole packet is dropped and counted, and no cell is sent. TX enable is read at a packet's sop. Packets already started, and cells already queued, are still sent.
    * - plane register changed
      - the new plane takes effect at the start of a packet when the old plane's queue is empty; until then the packet waits as at a full queue, and the discard limit applies
 
 Reassembly
 ~~~~~~~~~~
 
-Each received cell is checked in this order. A cell whose sop comes in beats 1 to 3 is a runt and is dropped without touching a context. A cell with a bad CRC is dropped without touching a context. A cell whose context is 16 or more is dropped. A malformed cell (length 0 or over 56, a length other than 56 without last, or abort without last) drops its context's packet. The remaining cells follow the context state table.
+Each received cell is checked in this order. A cell whose sop comes in beats 1 to 3 is a runt and is dropped without touching a context. A cell with a bad CRC is dropped without touching a context. With RX enable 0, every other cell is dropped and counted in counter 23 at this point, and no context changes. Contexts keep their state, and their timeouts run. A cell whose context is 16 or more is dropped. A malformed cell (length 0 or over 56, a length other than 56 without last, or abort without last) drops its context's packet. The remaining cells follow the context state table.
 
 .. list-table:: Context states
    :header-rows: 1
@@ -250,6 +254,8 @@ A cell that must be stored and finds no free RX slot drops its packet, and the c
 
 Reassembly is store and forward. A packet is released only after its last cell has arrived with a good CRC, no gap and no abort, and only once all four beats of that last cell have been written to the buffer. Released packets leave on pkt_out in release order. The RX half holds 256 cells, which is one 9216-byte packet (165 cells) and 91 more cells, so this bound limits how many large packets can be in progress at once. Up to 256 released packets can wait for pkt_out.
 
+The packet output reads up to eight cells ahead of a stalled pkt_out, beyond the cell whose beat is on the port, and their slots count as free once read. Its output queue has 10 entries and admits a read while at most 8 are filled or awaited, and a cell of up to 8 payload bytes fills one entry.
+
 The output tag carries type 0, the destination and the context of the packet's first cell, and zeros elsewhere. The output length is 8 plus the sum of the cells' payload lengths.
 
 Configuration
@@ -276,7 +282,7 @@ A configuration packet has tag type 1 and carries up to eight commands of 8 byte
      - write data
      - read data, or the value written; 0 on error
 
-The response is one packet with tag type 1 (the other 63 tag bits copied from the request) and one 8-byte response per command, so its length is 8 + 8N bytes. A write returns the write data of its command as given, before any masking to the register's width. A configuration packet that holds only its tag gets a tag-only response and is not an error. Commands past the eighth and a trailing partial command are ignored, and such a packet is counted as a configuration error. An unknown address, a write to a read-only register and an unknown opcode each give status 0xC0. The response is built whole and leaves on pkt_out between two packets, ahead of the next data packet. A new configuration packet waits on pkt_in while the previous response has not left. The configuration error counter counts only packets with more than eight commands or a trailing partial command.
+The response is one packet with tag type 1 (the other 63 tag bits copied from the request) and one 8-byte response per command, so its length is 8 + 8N bytes. A write returns the write data of its command as given, before any masking to the register's width. A configuration packet that holds only its tag gets a tag-only response and is not an error. Commands past the eighth and a trailing partial command are ignored, and such a packet is counted as a configuration error. An unknown address, a write to a read-only register and an unknown opcode each give status 0xC0. The response is built whole and leaves on pkt_out between two packets, ahead of the next data packet. Until the last beat of a response has been handed to the packet output, the slice takes at most two beats of the next configuration packet. It takes the rest once that hand-over is done, when up to two response beats may still wait for pkt_out, and only then runs the new packet's commands. A configuration packet cut by a new sop is ignored and gets no response. The configuration error counter counts only packets with more than eight commands or a trailing partial command.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -347,7 +353,7 @@ The response is one packet with tag type 1 (the other 63 tag bits copied from th
      - 16
      - unexpected cells (idle, not first)
    * - 3
-     - packets queued
+     - data packets whose last cell was queued without abort
      - 17
      - restarts (first cell on an active context)
    * - 4
@@ -363,7 +369,7 @@ The response is one packet with tag type 1 (the other 63 tag bits copied from th
      - 20
      - no free RX slot
    * - 7
-     - discarded beats
+     - discarded beats: those taken after a packet's discard point (the rest of an over-length packet, of an expired packet from the beat at which it stopped, and of a packet discarded at once after its sop) and the beat of a short packet, but not stray beats or the beats of packets dropped whole
      - 21
      - aborted packets
    * - 8
@@ -379,9 +385,9 @@ The response is one packet with tag type 1 (the other 63 tag bits copied from th
      - 24
      - packets out
    * - 11
-     - RX cells received
+     - RX cells received: every cell that reaches the reassembler, runts excepted
      - 25
-     - configuration responses
+     - configuration responses, counted when the response's last beat leaves pkt_out
    * - 12
      - runt cells
      - 26
@@ -389,7 +395,9 @@ The response is one packet with tag type 1 (the other 63 tag bits copied from th
    * - 13
      - bad CRC cells
      - 27
-     - RX slots freed
+     - RX slots freed: every slot returned to the free map, including one that a cell took at its header and gave back when its CRC failed or it proved a runt
+
+A packet dropped whole for its context or for TX disabled counts in counter 0 and in counter 8 or 9 only, even if it is also short, cut or over-length. A packet of 1 to 4 bytes has no context field, so it is never dropped for its context and counts as short unless TX is disabled. A discarded packet counts as cut short or over-length only if it was cut, or reached its 9216th byte, before it was discarded. An over-length packet whose closing cell meets the discard limit therefore counts only as discarded.
 
 Resets
 ------
@@ -398,13 +406,13 @@ Each domain has its own reset pin, asynchronous to its clock. Each is synchronis
 
 A core reset alone clears every core unit: the packet side, the buffer's free maps and queues, the context table and the configuration registers. Cells in the TX FIFO and the RX FIFO at that moment are lost. A cell reset alone clears the cell port. In both cases the far receiver drops the affected packets on the sequence gap. Buffer slots are never lost, because the free maps are reset with the queues that own them. The discard bits of register 0x0010 belong to the core side. A core reset clears them with the plane queues, and a cell reset alone does not clear them. The XOFF samples are reset with the cell port, however, so during a cell reset alone the core sees every plane released until XOFF has been sampled again. A plane that cell_xoff holds across a cell reset can therefore send a cell, and its queue can fall below 63 cells and clear its discard bit. This is the behaviour of revision 1.0 too.
 
-While a domain is in reset, and until its first beat after the reset, that domain's control outputs are low: pkt_out_valid, pkt_out_sop, pkt_out_eop and pkt_out_bytes on the core side, and cell_out_valid, cell_out_sop and cell_out_plane on the cell side. They are low within six cycles of their own clock after the reset pin falls. The data outputs are not reset. While either domain is in reset, both halves of both FIFOs are held empty, pkt_in_ready and cell_out_valid are low and cell_in beats are discarded. The two FIFO halves restart by a handshake of levels that cross between the domains:
+While a domain is in reset, and until its first beat after the reset, that domain's control outputs are low: pkt_out_valid, pkt_out_sop, pkt_out_eop and pkt_out_bytes on the core side, and cell_out_valid, cell_out_sop and cell_out_plane on the cell side. They are low within six cycles of their own clock after the reset pin falls. The data outputs are not reset. While either domain is in reset, pkt_in_ready is low, cell_in beats are discarded and both halves of both FIFOs are held empty but for a cell_out cell that has started. cell_out_valid is low while the cell domain is in reset. A core reset alone lets a started cell finish, and a cell has started once its first beat is offered, whether or not that beat has been taken. The two FIFO halves restart by a handshake of levels that cross between the domains:
 
 1. The core side announces its reset and stays stopped until the cell side has acknowledged it.
 2. The cell side finishes a cell_out cell that it has started, stops cell_in at the next cell_in_sop, clears its pointers and announces that it has stopped.
 3. The core side clears its pointers and announces that it has stopped. The cell side then restarts, and the core side follows once it sees the cell side running.
 
-So both halves restart at a cell boundary with both pointers cleared, whichever domain was reset, and no cell is cut, resent or overwritten before it is read. The first access after a reset ends is accepted once pkt_in_ready rises, which takes the synchroniser delay and the handshake (about ten cycles).
+So both halves restart at a cell boundary with both pointers cleared, whichever domain was reset, and no cell is cut, resent or overwritten before it is read. The first access after a reset ends is accepted once pkt_in_ready rises. With idle ports, pkt_in_ready rises within 22 core cycles of the later reset pin's rise. The longest case is a core reset of the minimum length, whose announcement leaves the core side only as the pin rises. The handshake then needs six more crossings, three each way, through 10 cell_clk and 11 core_clk register stages when every synchroniser waits a full period, which is 20.4 ns or 21.6 core cycles at the rated clocks. Beats arriving on cell_in add up to two cell_clk cycles (24 core cycles), and a cell_out cell in progress must first be taken whole.
 
 Where requests meet
 -------------------
@@ -434,7 +442,7 @@ Where requests meet
    * - pkt_out
      - a configuration response leaves between two packets, ahead of the next data packet; the order of a response and of packets released at the same time is otherwise free
    * - a configuration write and a packet in flight
-     - a plane register write takes effect as in Segmentation; control, timeout and discard limit take effect on the next cycle
+     - a plane register write takes effect as in Segmentation; control, timeout and discard limit take effect on the next cycle. A data packet that follows a configuration packet on pkt_in may meet the registers before or after that packet's writes, and the writes have all taken effect once the configuration response leaves.
 
 Revisions
 ---------
