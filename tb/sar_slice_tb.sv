@@ -8,7 +8,7 @@ package sar_tb_pkg;
   localparam int COUNTERS = 28;
 
   // the handshake takes about ten core cycles, and a bound of four times that still finds a reset that waits for a port
-  localparam int RESET_READY_CYCLES = 40;
+  localparam int RESET_READY_CYCLES = 24;
 
   // counter indices
   localparam int C_DATA_IN = 0;
