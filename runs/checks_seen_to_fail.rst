@@ -31,9 +31,15 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - ``scripts/xprop_reset.sh``
      - the cell reset not applied
      - 325 unknown samples, FAIL
+   * - ``tb/xprop_reset_tb.sv`` with every bit of pkt_out_bytes and cell_out_plane (``make xprop``)
+     - run 19's synthesised netlist with the drivers of ``pkt_out_bytes[0]`` and ``cell_out_plane[1]`` cut, so both ports float
+     - ``pkt_out_bytes[0] is z 64 cycles after reset``, ``cell_out_plane[1] is z 64 cycles after reset``, ``xprop reset FAIL, 130 unknown samples``; the netlist as built passes with 0 unknown samples
    * - unit testbenches
      - altered copies of each unit (forwarding removed, credit margin removed, kept place removed and others)
      - every altered copy failed its testbench
+   * - bench runs rx_timeout_max, rx_discard_age, xoff_plane_move, core_reset_partial_cell and config_cut
+     - the RTL before the five port repairs (commit 88a734b)
+     - ``context 5 reads state 1 (active) 256.60 ticks after its last cell, with a timeout of 255 ticks``; ``context 9 reads state 0 (idle) 0.49 ticks after its last cell`` (counter 16 read 10, expected 0); ``cell_out carried 0.2581 beats per cycle over 30000 cell cycles``; ``pkt_in_ready still low 4000 core cycles after a core reset of 4 cycles with cell_in stopped after 1 of a cell's 4 beats`` (10 of 14 cases); ``0 of 18 cells queued on planes 1 to 3 left cell_out``. All five pass on the repaired RTL
    * - top-level testbench
      - the sign-off command's mutants
      - 28 of 30 and 19 of 20 caught
