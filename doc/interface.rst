@@ -447,4 +447,10 @@ Where requests meet
 Revisions
 ---------
 
-Revision 1.0 of the interface differs in two registers. Its identification register reads 0x53415201, and bits 7:4 of register 0x0010 read 0.
+Revision 1.0 of the interface differs in two registers. Its identification register reads 0x53415201, and bits 7:4 of register 0x0010 read 0. Release 1.0.1, which has revision 1.0, also behaves differently in five cases that release 1.1 repairs:
+
+- a reassembly timeout of 255 ticks never fires;
+- a context in discard times out although its cells keep arriving;
+- a packet whose plane change waits for a plane that XOFF holds waits for the discard limit every time;
+- a core reset while cell_in has stopped inside a cell completes only when another cell arrives;
+- a data packet cut by a configuration packet is closed only at the next data sop.
