@@ -49,10 +49,10 @@ foreach clock {core_clk cell_clk} {
 # footprint and the pins, so no wire moves. Run 13's routed tree read core_clk skew 81.2 ps at SS against 80 ps, with
 # its earliest register 28 ps ahead of the tenth percentile. Sinks and arrivals are those of scripts/check_clock.tcl:
 # register clock pins and, for core_clk, the memories' clock pins, at the late rising arrival (SS, the slower corner).
-# A swap is kept only if the skew goes down by more than 0.2 ps, the latest arrival does not rise, and every pin on the
-# swapped cell's output net stays at or under the slew bound at SS. Run 19's step took the gated tree's root from SL
-# to R for a gain under 0.1 ps, since its earliest and latest sinks both lay below it, and so raised the latest
-# arrival from 334.1 to 354.3 ps, over the specification's 350 ps of insertion.
+# A swap is kept only if the skew goes down, the latest arrival does not rise, and every pin on the swapped cell's
+# output net stays at or under the slew bound at SS. Run 19's step took the gated tree's root from SL to R for a gain
+# under 0.1 ps, since its earliest and latest sinks both lay below it, and so raised the latest arrival from 334.1 to
+# 354.3 ps, over the specification's 350 ps of insertion.
 proc clock_sinks {clock} {
   set sinks [all_registers -clock $clock -clock_pins]
   if {$clock eq "core_clk"} {
@@ -168,7 +168,7 @@ proc clock_skew_by_flavour {target slew_bound max_swaps} {
         }
         lassign [clock_spread $sinks] new_first new_early new_last new_late
         set slew [output_net_slew $inst]
-        if {$new_last - $new_first < $last - $first - 0.2 && $new_last <= $last + 0.05 && $slew <= $slew_bound} {
+        if {$new_last - $new_first < $last - $first && $new_last <= $last + 0.05 && $slew <= $slew_bound} {
           incr swapped
           set kept 1
           puts [format "ECO pass: clock, %s %s to %s: %s skew %.1f to %.1f ps, earliest %s at %.1f ps, slew on its net %.1f ps" \
