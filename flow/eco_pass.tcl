@@ -189,6 +189,59 @@ proc clock_skew_by_flavour {target slew_bound max_swaps} {
   return $swapped
 }
 
+# Early leaves by flavour: where the greedy step stops because many early sinks lie a fraction of a picosecond apart
+# under sibling leaves, every clock cell that directly drives a sink below the floor (the latest arrival less the
+# target) goes to a slower flavour, one step at a time, while its own earliest sink stays below the floor. A swap is
+# kept if neither the earliest nor the latest arrival of the clock gets worse and the cell's output net stays within
+# the slew bound. Run 19's core_clk had 431 sinks under 258 ps, the floor below a latest arrival of 334.1 ps.
+proc lift_early_leaves {target slew_bound max_swaps} {
+  set slower {SL L L R}
+  set swapped 0
+  foreach clock {core_clk cell_clk} {
+    set sinks [clock_sinks $clock]
+    lassign [clock_spread $sinks] first early last late
+    if {$last - $first <= $target} {
+      continue
+    }
+    set floor [expr {$last - $target}]
+    set leaves [dict create]
+    foreach pin $sinks {
+      if {[get_property $pin arrival_max_rise] < $floor} {
+        set above [clock_cells_above [get_full_name $pin] 1]
+        if {[llength $above] == 1} {
+          dict lappend leaves [[lindex $above 0] getName] $pin
+        }
+      }
+    }
+    foreach name [lsort [dict keys $leaves]] {
+      set inst [[ord::get_db_block] findInst $name]
+      set leaf_sinks [dict get $leaves $name]
+      while {$swapped < $max_swaps} {
+        set lowest 1e9
+        foreach pin $leaf_sinks {
+          set lowest [expr {min($lowest, [get_property $pin arrival_max_rise])}]
+        }
+        set master [[$inst getMaster] getName]
+        set vt [vt_of $master]
+        if {$lowest >= $floor || ![dict exists $slower $vt] || ![vt_swap $inst [dict get $slower $vt]]} {
+          break
+        }
+        lassign [clock_spread $sinks] new_first new_early new_last new_late
+        set slew [output_net_slew $inst]
+        if {$new_first < $first - 0.05 || $new_last > $last + 0.05 || $slew > $slew_bound} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+          break
+        }
+        incr swapped
+        lassign [list $new_first $new_early $new_last $new_late] first early last late
+      }
+    }
+    puts [format "ECO pass: %s skew %.1f ps at SS after lifting its early leaves, %s at %.1f ps to %s at %.1f ps" \
+      $clock [expr {$last - $first}] $early $first $late $last]
+  }
+  return $swapped
+}
+
 proc report_stage {title} {
   puts $title
   report_worst_slack -max
@@ -210,6 +263,7 @@ global_route -start_incremental
 # the clock first, since its swaps move arrivals that the setup and hold swaps then work on; 4 ps below the
 # specification's 80 ps skew, and the clock pins' slew bound at SS 5 ps below the specification's 60 ps at TT
 puts "ECO pass: [clock_skew_by_flavour 76 55 120] clock cells to a slower flavour for skew"
+puts "ECO pass: [lift_early_leaves 76 55 200] early leaves to a slower flavour for skew"
 puts "ECO pass: [setup_by_flavour 5 5 4] cells to a faster flavour for setup"
 puts "ECO pass: [hold_by_flavour 10 4] cells to a slower flavour for hold"
 puts "ECO pass: [slew_by_flavour 5] drivers to a faster flavour for slew"
