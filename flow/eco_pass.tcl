@@ -191,7 +191,8 @@ proc clock_skew_by_flavour {target slew_bound max_swaps} {
 
 # Early leaves by flavour: where the greedy step stops because many early sinks lie a fraction of a picosecond apart
 # under sibling leaves, every clock cell that directly drives a sink below the floor (the latest arrival less the
-# target) goes to a slower flavour, one step at a time, while its own earliest sink stays below the floor. A swap is
+# target) goes to a slower flavour, one step at a time, while its own earliest sink stays below the floor, and then
+# the cells one and two levels above the sinks that are still below it. A swap is
 # kept if neither the earliest nor the latest arrival of the clock gets worse and the cell's output net stays within
 # the slew bound. Run 19's core_clk had 431 sinks under 258 ps, the floor below a latest arrival of 334.1 ps.
 proc lift_early_leaves {target slew_bound max_swaps} {
@@ -204,36 +205,38 @@ proc lift_early_leaves {target slew_bound max_swaps} {
       continue
     }
     set floor [expr {$last - $target}]
-    set leaves [dict create]
-    foreach pin $sinks {
-      if {[get_property $pin arrival_max_rise] < $floor} {
-        set above [clock_cells_above [get_full_name $pin] 1]
-        if {[llength $above] == 1} {
-          dict lappend leaves [[lindex $above 0] getName] $pin
+    foreach level {1 2 3} {
+      set leaves [dict create]
+      foreach pin $sinks {
+        if {[get_property $pin arrival_max_rise] < $floor} {
+          set above [clock_cells_above [get_full_name $pin] $level]
+          if {[llength $above] == $level} {
+            dict lappend leaves [[lindex $above end] getName] $pin
+          }
         }
       }
-    }
-    foreach name [lsort [dict keys $leaves]] {
-      set inst [[ord::get_db_block] findInst $name]
-      set leaf_sinks [dict get $leaves $name]
-      while {$swapped < $max_swaps} {
-        set lowest 1e9
-        foreach pin $leaf_sinks {
-          set lowest [expr {min($lowest, [get_property $pin arrival_max_rise])}]
+      foreach name [lsort [dict keys $leaves]] {
+        set inst [[ord::get_db_block] findInst $name]
+        set leaf_sinks [dict get $leaves $name]
+        while {$swapped < $max_swaps} {
+          set lowest 1e9
+          foreach pin $leaf_sinks {
+            set lowest [expr {min($lowest, [get_property $pin arrival_max_rise])}]
+          }
+          set master [[$inst getMaster] getName]
+          set vt [vt_of $master]
+          if {$lowest >= $floor || ![dict exists $slower $vt] || ![vt_swap $inst [dict get $slower $vt]]} {
+            break
+          }
+          lassign [clock_spread $sinks] new_first new_early new_last new_late
+          set slew [output_net_slew $inst]
+          if {$new_first < $first - 0.05 || $new_last > $last + 0.05 || $slew > $slew_bound} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+            break
+          }
+          incr swapped
+          lassign [list $new_first $new_early $new_last $new_late] first early last late
         }
-        set master [[$inst getMaster] getName]
-        set vt [vt_of $master]
-        if {$lowest >= $floor || ![dict exists $slower $vt] || ![vt_swap $inst [dict get $slower $vt]]} {
-          break
-        }
-        lassign [clock_spread $sinks] new_first new_early new_last new_late
-        set slew [output_net_slew $inst]
-        if {$new_first < $first - 0.05 || $new_last > $last + 0.05 || $slew > $slew_bound} {
-          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
-          break
-        }
-        incr swapped
-        lassign [list $new_first $new_early $new_last $new_late] first early last late
       }
     }
     puts [format "ECO pass: %s skew %.1f ps at SS after lifting its early leaves, %s at %.1f ps to %s at %.1f ps" \
