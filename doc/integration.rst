@@ -3,6 +3,8 @@ Integration notes
 
 ``sar_slice`` is a hard block of 306 by 153 um with ten SRAM macros inside. The line card places eight copies, one per 100G port. Signals route on M1 to M7 inside the block, and M8 and M9 carry only the block's power straps, so the chip's power mesh lands on them and chip signals may not cross the block on M8 or M9.
 
+The layout figures below (clock arrivals, IR drop, power, views and their sizes) are those of release 1.0.1, the released block (run 16, commit 5081fbc). Release 1.1 changes no pin, port budget or outline, and its layout (run 19) is not signed off, so its figures are given in the README and the run record and not here.
+
 Pins
 ----
 
@@ -142,7 +144,7 @@ Each SDC is the constraint file of its mode as the timer reads it on the final d
 
 The timing models are written by ``write_timing_model`` in OpenROAD, each in a session with only its own corner loaded, because with several corners loaded the fast model takes the slow clock-to-output delays. They are made from the func SDC without its ``set_driving_cell`` commands. The timer would otherwise count the driving cell of each port into every arc from that port, and the driver of a clock port into every arc of the block. The clock-to-output arcs include the clock insertion delay of the block. The models hold no derate. scan_en is held at 0 in func mode and has no arcs in them, so shift mode is timed at the chip from the netlist, the SPEF and ``sar_slice_shift.sdc``. VDD and VSS appear in the models as input pins without arcs. The kit has only a typical view of the memories, which stands in at every corner, so the SS and FF figures of paths through a memory are estimates.
 
-``make model-readback`` reads each model back in a timing session with only the model and the block's func constraints, and compares the worst setup and hold slack at every port with the flat block's at the same corner, one corner a session (``scripts/model_readback.tcl``). On release 1.0.1's models (run 17, on run 16's files) every timed port differs by more than 5 ps at every corner, with the model on the optimistic side for hold. The largest differences at SS are +38.2 ps in input setup on the data ports (pkt_out_ready; +266.8 ps on core_rst_n), +21.5 ps in input hold, -5.8 ps in output setup and +25.0 ps in output hold, and at FF +25.8, +14.2, -5.0 and +15.1 ps. The models carry no OCV derate on their check arcs, take their clock-to-output arcs from late arrivals only, and see ideal edges at their pins, and a reset's ``-ignore_clock_latency`` bound cannot take out the clock insertion held in the model's arc. The chip should therefore time hold across the block's ports from the netlist and SPEF, or allow 25 ps of hold margin against the models. Release 1.1's models are read back in its release run (the README's Release 1.1 section).
+``make model-readback`` reads each model back in a timing session with only the model and the block's func constraints, and compares the worst setup and hold slack at every port with the flat block's at the same corner, one corner a session (``scripts/model_readback.tcl``). On release 1.0.1's models (run 17, on run 16's files) every timed port differs by more than 5 ps at every corner, with the model on the optimistic side for hold. The largest differences at SS are +38.2 ps in input setup on the data ports (pkt_out_ready; +266.8 ps on core_rst_n), +21.5 ps in input hold, -5.8 ps in output setup and +25.0 ps in output hold, and at FF +25.8, +14.2, -5.0 and +15.1 ps. The models carry no OCV derate on their check arcs, take their clock-to-output arcs from late arrivals only, and see ideal edges at their pins, and a reset's ``-ignore_clock_latency`` bound cannot take out the clock insertion held in the model's arc. The chip should therefore time hold across the block's ports from the netlist and SPEF, or allow 25 ps of hold margin against the models.
 
 The kit has no layout of the memories either. The GDS holds them as empty cells named after their masters (``fakeram_256x128`` and ``fakeram7_256x32``), which the chip GDS must fill.
 

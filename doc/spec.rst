@@ -254,7 +254,7 @@ core_clk enters at the northeast corner and must reach the packet-side flops at 
 - Leaves. A leaf net drives at most 10 clock pins within 30 um. A leaf whose pins still spread wider is cut into parts, each driven by a buffer of the leaf's kind from the same parent net; a leaf buffer more than 8 um from its pins moves to their centre; and a register left on a long net of the upper tree moves to the nearest leaf below that net.
 - Special branches. The cell port's 278 port registers hang on a BUFx12f branch of their own at the east edge. Each bank and link memory is taken off the builder's tree while it builds, and rejoins the register tree through a BUFx6f of its own beside its clock pin, on the nearest tree net from the third level on.
 - Balancing. The builder's latency buffers are removed. The flow then moves each branch (a clock gate, a memory's buffer, or a buffer that drives only sinks) to the tree net whose arrival, with the spur added, comes nearest the target. Targets are on placement estimates at M5 resistance at SS: 315 ps for core_clk and 205 ps for cell_clk, with 25 ps of tolerance, and 20 ps earlier for the memories.
-- Routing. The global route stage routes the clock nets first and alone, and the signal nets after them in an incremental window (below). The ECO pass's clock step then reads the skew on extracted parasitics at SS: while a clock's skew is over 76 ps, it moves the clock cells above the earliest sink to a slower threshold flavour, keeping the wires, as long as each swap lowers the skew and leaves the net's slew at 55 ps or less.
+- Routing. The global route stage routes the clock nets first and alone, and the signal nets after them in an incremental window (below). The ECO pass's clock step then reads the skew on extracted parasitics at SS: while a clock's skew is over 76 ps, it moves the clock cells above the earliest sink to a slower threshold flavour, keeping the wires, as long as each swap lowers the skew, does not raise the latest arrival and leaves the net's slew at 55 ps or less. A second step then slows every clock cell directly above a sink that lies more than 76 ps before the latest arrival, and the cells one and two levels above those still early, as long as neither the earliest nor the latest arrival gets worse.
 
 The insertion and skew budgets follow from these levels and the kit's measured delays (next paragraphs): at SS about 316 ps from the pin to the farthest west register, 25 ps of branch tolerance and 30 ps of spread inside a branch in the 80 ps window. The released tree (run 14) reads 326.3 ps of insertion and 72.7 ps of core skew at SS (53.2 ps at FF), and 73.7 ps of cell skew (52.8 ps at FF), on extracted parasitics; before the ECO pass's clock step the core skew was 81.5 ps at SS.
 

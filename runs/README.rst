@@ -195,3 +195,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 4 Corner_Spacing markers (routing check), M2.S.6 once (DRC)
      - 84,895 cells final
+   * - `19 <r19_release_1_1.rst>`_
+     - ca39d85, bf805e0
+     - release 1.1 from the repaired RTL, the whole flow from an empty folder, three versions of the ECO pass's clock step, and the sign-off with --record: SIGNOFF FAIL on rebuilt alone (passed after the views were committed), own clock check FAIL on core_clk skew 96.0 ps
+     - +5.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 26,268 (57.9%)

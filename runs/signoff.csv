@@ -5,13 +5,19 @@ sar_slice,bench_beats_taken_while_held,4
 sar_slice,bench_cells_after_short_reset,35
 sar_slice,bench_cells_out,4466
 sar_slice,bench_closing_cells,1
+sar_slice,bench_configuration_cuts,3
 sar_slice,bench_cycles,19696
+sar_slice,bench_discard_bit_clear_cells,62
 sar_slice,bench_discarded_whole,7
 sar_slice,bench_errors,0
 sar_slice,bench_no_slot_drops,9
 sar_slice,bench_packets_delivered,146
 sar_slice,bench_packets_sent,18
 sar_slice,bench_packets_skipped,2
+sar_slice,bench_plane_move_full_rate,1
+sar_slice,bench_plane_move_one_cell_rate,1
+sar_slice,bench_plane_move_to_held_rate,1
+sar_slice,bench_reset_ready_cycles,20
 sar_slice,bench_rx_free_wait_cycles,22
 sar_slice,bench_rx_free_with_chains,16
 sar_slice,bench_rx_rate,0.9999
@@ -27,19 +33,19 @@ sar_slice,bench_tx_vector_cells,205
 sar_slice,bench_tx_vector_packets,11
 sar_slice,bench_window_cycles,15001
 sar_slice,bench_xoff_busy,1
-sar_slice,cell_area_um2,14340.9
+sar_slice,cell_area_um2,14329.8
 sar_slice,core_area_um2,45771.1
 sar_slice,die_area_um2,46818
 sar_slice,excepted_endpoints,1340
 sar_slice,exceptions,8
-sar_slice,hold_slack_ns,0.00792
+sar_slice,hold_slack_ns,0.007455
 sar_slice,max_delays_ns,0.9
 sar_slice,period_ns,0.943
-sar_slice,power_mw,117.942
-sar_slice,setup_slack_ns,0.004852
-sar_slice,synth_cells,70528
-sar_slice,timed_endpoints,84596
-sar_slice,wire_length_um,854925
+sar_slice,power_mw,117.923
+sar_slice,setup_slack_ns,0.005727
+sar_slice,synth_cells,70181
+sar_slice,timed_endpoints,84616
+sar_slice,wire_length_um,848142
 sar_slice_eco,bench_admission_drops,50
 sar_slice_eco,bench_beats_taken_after_stray,4
 sar_slice_eco,bench_beats_taken_while_held,4
