@@ -10,8 +10,9 @@ set allowed [lsearch -all -inline -not [split [read $handle] "\n"] {}]
 close $handle
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set root_buffer BUFx12f_ASAP7_75t_SL
-set gate_master ICGx4_ASAP7_75t_L
-foreach cell [concat $tree_buffers $root_buffer $gate_master] {
+set gate_master ICGx8DC_ASAP7_75t_L
+set delay_master BUFx2_ASAP7_75t_SL
+foreach cell [concat $tree_buffers $root_buffer $gate_master $delay_master] {
   if {$cell ni $allowed} {
     error "clock cell $cell is not in the restricted list"
   }
@@ -43,7 +44,10 @@ foreach inst [$block getInsts] {
 }
 
 # clock gate size
-# synthesis maps every gate to ICGx1, which takes about 40 ps at SS into the root buffer of its branch
+# synthesis maps every gate to ICGx1, which takes about 40 ps at SS into the root buffer of its branch. The largest
+# LVT gate drives its branch: on run 19's clock-stage database, with ICGx4, the gates of the TX FIFO storage, the
+# segmenter's cell queues and the read-return banks took 63 to 70 ps at SS into 8 buffers over 65 um, and their
+# registers were the clock's latest (up to 336 ps); ICGx8DC took the cell queue 3 registers from 322-330 to 291-299 ps.
 set master [[ord::get_db] findMaster $gate_master]
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
@@ -148,6 +152,11 @@ foreach net $trunk {
 }
 puts "trunk nets [llength $trunk]"
 
+# early branches lifted towards the latest (see lift_early_branches), with 60 ps of the specification's 80 ps skew
+# window used at this stage, since the routed tree's spread differs from the estimate's by up to 15 ps (run 19)
+puts "core_clk branches lifted: [lift_early_branches core_clk 60.0 5 $min_level $delay_master]"
+detailed_placement
+
 # timing with the tree
 estimate_parasitics -placement
 report_sink_spread core_clk
@@ -157,7 +166,7 @@ report_clock_skew
 # clock buffers held in place
 # the legalisation after setup repair would otherwise move buffers of a balanced tree
 foreach inst [$block getInsts] {
-  if {[is_clock_buffer $inst] && [regexp {^(clkbuf|clkload|clksplit|memory_clock|cell_port_clock)} [$inst getName]]} {
+  if {[is_clock_buffer $inst] && [regexp {^(clkbuf|clkload|clksplit|clkdelay|memory_clock|cell_port_clock)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

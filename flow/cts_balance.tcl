@@ -514,3 +514,58 @@ proc remove_gate_root_buffers {block} {
   }
   return $removed
 }
+
+# early branches lifted by delay buffers
+# the balancer moves a branch only onto a tree net within its reach, and at the west edge no net was late enough:
+# run 19's clock stage left ungated leaves of the packet input, the segmenter and two memories 232 to 255 ps at SS,
+# against gated branches up to 336 ps (104 ps of spread), and its routed tree kept most of it (96 ps at sign-off).
+# Each pass measures every sink, sets the floor at the clock's latest arrival less the window, and puts one buffer
+# between each branch that has a sink below the floor and the net that feeds it, as long as the branch's latest sink
+# stays a step under the clock's latest arrival. The buffers take names clkdelay_N, so that the balancer never hangs
+# a branch on their nets.
+proc lift_early_branches {root window passes min_level master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set total 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set values [lsearch -all -inline -not [lmap pin [sinks_below [$block findNet $root]] {arrival $pin}] {}]
+    set latest [tcl::mathfunc::max {*}$values]
+    set floor [expr {$latest - $window}]
+    lassign [tree_branches [$block findNet $root] $min_level] nets branches
+    set lifted 0
+    foreach branch $branches {
+      lassign $branch inst input output
+      set values [lsearch -all -inline -not [lmap pin [sinks_below $output] {arrival $pin}] {}]
+      if {[llength $values] == 0} {
+        continue
+      }
+      set values [lsort -real $values]
+      if {[lindex $values 0] >= $floor || [lindex $values end] > $latest - 15.0} {
+        continue
+      }
+      set name clkdelay_$::clock_delay_index
+      incr ::clock_delay_index
+      set buffer [odb::dbInst_create $block $master $name]
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      set feed [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      incr lifted
+    }
+    global_connect
+    puts [format "%s lift pass %d: latest %.1f ps, floor %.1f ps, %d branches lifted" $root $pass $latest $floor $lifted]
+    incr total $lifted
+    if {$lifted == 0} {
+      break
+    }
+  }
+  return $total
+}
+set ::clock_delay_index 0
