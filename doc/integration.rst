@@ -3,7 +3,7 @@ Integration notes
 
 ``sar_slice`` is a hard block of 306 by 153 um with ten SRAM macros inside. The line card places eight copies, one per 100G port. Signals route on M1 to M7 inside the block, and M8 and M9 carry only the block's power straps, so the chip's power mesh lands on them and chip signals may not cross the block on M8 or M9.
 
-The layout figures below (clock arrivals, IR drop, power, views and their sizes) are those of release 1.0.1, the released block (run 16, commit 5081fbc). Release 1.1 changes no pin, port budget or outline, and its layout (run 19) is not signed off, so its figures are given in the README and the run record and not here.
+The layout figures below (clock arrivals, IR drop, power, views and their sizes) are those of release 1.0.1, the released block (run 16, commit 5081fbc). Release 1.1 changes no pin, port budget or outline, and its layout (run 20) is not signed off, so its figures are given in the README and the run record and not here.
 
 Pins
 ----

@@ -249,20 +249,21 @@ Clock tree
 
 core_clk enters at the northeast corner and must reach the packet-side flops at the far west edge. cell_clk enters on the east edge and clocks the cell port in the east region. The specification's limits are 350 ps of core clock insertion delay at SS and 80 ps of skew in each domain at every corner, and 60 ps of clock-pin slew at TT. The tree that ``flow/cts.tcl`` builds is the following.
 
-- Kinds. Tree buffers are BUFx4, BUFx6f, BUFx8 and BUFx12f in SLVT, with a BUFx12f root. Clock gates are ICGx4 in LVT: synthesis maps them to ICGx1, and they are sized up before the tree. SLVT buffers and inverters are allowed on the clock, and SLVT clock gates and cells below 1x are not.
+- Kinds. Tree buffers are BUFx4, BUFx6f, BUFx8 and BUFx12f in SLVT, with a BUFx12f root, and the lift step's delay buffers are BUFx2 in SLVT. Clock gates are ICGx8DC in LVT, the largest LVT gate of the list: synthesis maps them to ICGx1, and they are sized up before the tree. SLVT buffers and inverters are allowed on the clock, and SLVT clock gates and cells below 1x are not.
 - Levels. The tree builder builds one register tree for each clock from its port. The nets from core_clk down to the third level of buffers form the trunk, seven nets that carry double spacing at the minimum width (below). Under the trunk the builder's own levels reach the leaves, with the clock gates inside them: each gate drives its next level itself, since the builder's single buffer under it is removed.
 - Leaves. A leaf net drives at most 10 clock pins within 30 um. A leaf whose pins still spread wider is cut into parts, each driven by a buffer of the leaf's kind from the same parent net; a leaf buffer more than 8 um from its pins moves to their centre; and a register left on a long net of the upper tree moves to the nearest leaf below that net.
 - Special branches. The cell port's 278 port registers hang on a BUFx12f branch of their own at the east edge. Each bank and link memory is taken off the builder's tree while it builds, and rejoins the register tree through a BUFx6f of its own beside its clock pin, on the nearest tree net from the third level on.
 - Balancing. The builder's latency buffers are removed. The flow then moves each branch (a clock gate, a memory's buffer, or a buffer that drives only sinks) to the tree net whose arrival, with the spur added, comes nearest the target. Targets are on placement estimates at M5 resistance at SS: 315 ps for core_clk and 205 ps for cell_clk, with 25 ps of tolerance, and 20 ps earlier for the memories.
+- Lift. The balancing finds no late enough net within its reach for some branches at the west edge and for some memories. Once the trunk rule is set, the flow measures every core_clk sink on placement estimates at SS, sets a floor 60 ps below the latest arrival, and puts a BUFx2 delay buffer between each branch that has a sink below the floor and the net that feeds it, as long as that branch's latest sink stays 15 ps under the clock's latest; it repeats this up to five times. The 20 ps left of the 80 ps window are for the step from the estimates to routed wires: in run 19 each sink's routed arrival differed from its clock-stage estimate by -18.9 to +15.2 ps (1% and 99%: -15.1 and +11.3 ps).
 - Routing. The global route stage routes the clock nets first and alone, and the signal nets after them in an incremental window (below). The ECO pass's clock step then reads the skew on extracted parasitics at SS: while a clock's skew is over 76 ps, it moves the clock cells above the earliest sink to a slower threshold flavour, keeping the wires, as long as each swap lowers the skew, does not raise the latest arrival and leaves the net's slew at 55 ps or less. A second step then slows every clock cell directly above a sink that lies more than 76 ps before the latest arrival, and the cells one and two levels above those still early, as long as neither the earliest nor the latest arrival gets worse.
 
-The insertion and skew budgets follow from these levels and the kit's measured delays (next paragraphs): at SS about 316 ps from the pin to the farthest west register, 25 ps of branch tolerance and 30 ps of spread inside a branch in the 80 ps window. The released tree (run 14) reads 326.3 ps of insertion and 72.7 ps of core skew at SS (53.2 ps at FF), and 73.7 ps of cell skew (52.8 ps at FF), on extracted parasitics; before the ECO pass's clock step the core skew was 81.5 ps at SS.
+The insertion and skew budgets follow from these levels and the kit's measured delays (next paragraphs): at SS about 316 ps from the pin to the farthest west register, with the lift step holding the clock stage's estimates within 60 ps and leaving 20 ps of the 80 ps window for the routed wires. Release 1.1's tree (run 20) reads 314.6 ps of insertion and 66.4 ps of core skew at SS (56.0 ps at FF), and 71.2 ps of cell skew (45.6 ps at FF), on extracted parasitics; the ECO pass's clock step found the core skew under its 76 ps target and swapped nothing. On the same placement, the clock stage with ICGx4 gates and no lift step (run 19) had left 104.5 ps of core skew on estimates and 96.0 ps on the routed block. Release 1.0.1's tree (run 16) reads 326.0 ps, 71.2 and 53.3 ps core, and 71.5 and 53.3 ps cell.
 
-The banks. The memories' target is 20 ps ahead of the registers' so that their 50 ps input hold and their read path have room. On the released block (run 14) the memories' clock pins see 253.6 to 295.6 ps at SS against a register median of 289.4 ps, so they lie from 35.8 ps ahead of it to 6.2 ps after it, and 176.4 to 203.4 ps at FF against 200.7 ps. The tree does not hold each bank ahead of the flops that drive it: bank 5's clock arrives at 195.9 ps at FF, 37 ps after the RX writer's registers that drive its write data. The memories' 50 ps input hold is met by the write-data logic's own delay and by the hold buffers that the flow's hold repairs put where needed, and it is checked at every corner with the rest of hold timing, where bank 5's write data is run 14's worst hold path at FF (+8.0 ps; run 13: +1.1 ps; ``doc/critical_paths.rst``).
+The banks. The memories' target is 20 ps ahead of the registers' so that their 50 ps input hold and their read path have room. On release 1.1's block (run 20) the memories' clock pins see 261.2 to 296.8 ps at SS against a register median of 285.6 ps, so they lie from 24.4 ps ahead of it to 11.2 ps after it, and 182.6 to 206.4 ps at FF against 198.7 ps (run 14: 253.6 to 295.6 ps at SS against 289.4 ps). The tree does not hold each bank ahead of the flops that drive it: in run 14 bank 5's clock arrived at 195.9 ps at FF, 37 ps after the RX writer's registers that drive its write data. The memories' 50 ps input hold is met by the write-data logic's own delay and by the hold buffers that the flow's hold repairs put where needed, and it is checked at every corner with the rest of hold timing; bank 5's write data was run 14's worst hold path at FF (+8.0 ps; run 13: +1.1 ps).
 
 The double-width trunk cannot be drawn with this kit, because every routing layer's width table goes from the minimum width straight to five times it, and junctions on a double-width wire break the rectangle-only rule. The trunk nets keep double spacing at the minimum width.
 
-The insertion budget at SS follows from the kit's measured delays. A BUFx12f stage with 107 um of trunk wire takes about 47 ps (about 0.45 ps/um), the pin buffer 20 ps, a local buffer stage 23 to 33 ps and an ICGx4 57 ps. The farthest west register lies about 430 um of wire and eight stages from the pin, which takes about 316 ps and leaves about 34 ps for the spread of the tree below the 350 ps limit. The global router's detours on long clock nets add 20 to 40 ps, so the limit holds with no margin on this die. The clock stage balances each branch's median arrival to within 25 ps of a target on placement estimates at M5 resistance (315 ps for core_clk, 205 ps for cell_clk), which leaves 30 ps of the 80 ps window for the spread inside a branch. The step from those estimates to routed wires was larger than that up to run 12, because the signals took M6 over the macro row first (below). With the clock nets routed first, the released tree reads 326.3 ps of insertion and 72.7 ps of core skew at SS, the last 8.8 ps after the ECO pass's clock step (a slower flavour for the clock buffers above the earliest registers while the skew is over 76 ps).
+The insertion budget at SS follows from the kit's measured delays. A BUFx12f stage with 107 um of trunk wire takes about 47 ps (about 0.45 ps/um), the pin buffer 20 ps, a local buffer stage 23 to 33 ps and an ICGx4 57 ps (an ICGx8DC into the same eight buffers about 27 ps less at its output, on run 19's clock-stage database). The farthest west register lies about 430 um of wire and eight stages from the pin, which takes about 316 ps and leaves about 34 ps for the spread of the tree below the 350 ps limit. The global router's detours on long clock nets add 20 to 40 ps, so the limit holds with no margin on this die. The clock stage balances each branch's median arrival to within 25 ps of a target on placement estimates at M5 resistance (315 ps for core_clk, 205 ps for cell_clk), which leaves 30 ps of the 80 ps window for the spread inside a branch. The balancing alone left 104.5 ps of core spread in run 19, since some branches found no net of the right arrival within reach, and the lift step then narrows it (above). The step from those estimates to routed wires was larger than that up to run 12, because the signals took M6 over the macro row first (below). With the clock nets routed first, release 1.0's tree (run 14) read 326.3 ps of insertion and 72.7 ps of core skew at SS, the last 8.8 ps after the ECO pass's clock step (a slower flavour for the clock buffers above the earliest registers while the skew is over 76 ps).
 
 Three rules of the clock stage follow from run 09's routed reports:
 

@@ -204,3 +204,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0
      - 26,268 (57.9%)
+   * - `20 <r20_clock_stage.rst>`_
+     - bdfcc2a
+     - release 1.1 from run 19's placement with the clock stage rebuilt (ICGx8DC gates, lift step), the whole flow from the clock stage and the sign-off with --record: SIGNOFF FAIL on electrical (slew at TT and FF on one scan-enable net), own checks all pass, core_clk skew 66.4 ps at SS
+     - +5.0
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 26,382 (58.2%)

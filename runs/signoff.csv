@@ -33,19 +33,19 @@ sar_slice,bench_tx_vector_cells,205
 sar_slice,bench_tx_vector_packets,11
 sar_slice,bench_window_cycles,15001
 sar_slice,bench_xoff_busy,1
-sar_slice,cell_area_um2,14329.8
+sar_slice,cell_area_um2,14444.2
 sar_slice,core_area_um2,45771.1
 sar_slice,die_area_um2,46818
 sar_slice,excepted_endpoints,1340
 sar_slice,exceptions,8
-sar_slice,hold_slack_ns,0.007455
+sar_slice,hold_slack_ns,0.002784
 sar_slice,max_delays_ns,0.9
 sar_slice,period_ns,0.943
-sar_slice,power_mw,117.923
-sar_slice,setup_slack_ns,0.005727
+sar_slice,power_mw,118.514
+sar_slice,setup_slack_ns,0.005017
 sar_slice,synth_cells,70181
 sar_slice,timed_endpoints,84616
-sar_slice,wire_length_um,848142
+sar_slice,wire_length_um,854054
 sar_slice_eco,bench_admission_drops,50
 sar_slice_eco,bench_beats_taken_after_stray,4
 sar_slice_eco,bench_beats_taken_while_held,4
