@@ -226,11 +226,14 @@ module segmenter
                                : plane_below_cap[plane_select] && (!change_pending || plane_empty[packet_plane]);
   assign take_ok = tx_slot_valid && place_ok;
 
-  // A pending change that waits for its old plane to empty is discarded at once after one such wait has
-  // expired, because an old plane held by XOFF may never empty.
+  // A packet belongs to the plane it is placed on: its old plane while a pending change waits for that plane to
+  // empty (draining), its new or only plane otherwise. It is discarded at once while that plane is at its cap
+  // after an expiry, and a draining packet also after one draining wait has expired, because an old plane held
+  // by XOFF may never empty.
   assign draining = change_pending && !plane_empty[packet_plane];
   assign at_once = need_take && cell_first
                    && (draining ? drain_expired[packet_plane]
+                                  || (plane_expired[packet_plane] && !plane_below_cap[packet_plane])
                                 : plane_expired[plane_select] && !plane_below_cap[plane_select]);
   assign waiting = need_take && beat_space && !take_ok && !kept_place && !at_once;
   assign expire = (waiting && over_limit) || at_once;
