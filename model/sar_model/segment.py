@@ -71,11 +71,13 @@ class Segmenter:
     def at_once(self, planes, context):
         """The context's next packet is discarded without waiting for the discard limit.
 
-        A context that waits to leave a plane is judged by that plane's drain expiry, because a plane held by
-        XOFF may never empty. Otherwise the plane that its next cell would join judges it.
+        A context that waits to leave a plane belongs to that plane, so it is discarded at once while that plane
+        discards at its cap, and also after a drain expiry there, because a plane held by XOFF may never empty.
+        Otherwise the plane that its next cell would join judges it.
         """
         if self.leaving(planes, context):
-            return planes.drained[self.owning_plane(context)]
+            owner = self.owning_plane(context)
+            return planes.drained[owner] or planes.at_once(owner)
         return planes.at_once(self.plane_of(context))
 
     def expire(self, planes, context):

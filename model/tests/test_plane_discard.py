@@ -108,3 +108,37 @@ def test_closing_cell_moves_the_context():
     cells = segmenter.segment(packet(500, 5), discard_after=2)
     assert cells[-1].plane == 3 and cells[-1].abort
     assert segmenter.owning_plane(5) == 3
+
+
+def test_leaving_a_discarding_plane_is_discarded_at_once():
+    segmenter = Segmenter()
+    planes = PlaneState()
+
+    # context 6 expires at the cap of held plane 2
+    planes.cells[2] = 63
+    assert not segmenter.at_once(planes, 6)
+    assert segmenter.segment(packet(120, 6), discard_after=0) == []
+    segmenter.expire(planes, 6)
+    planes.settle()
+    assert read_xoff_word(planes, 0x4) == 0x44
+
+    # context 2 moves to plane 1 and still belongs to plane 2, which discards at once
+    segmenter.plane[2] = 1
+    assert segmenter.leaving(planes, 2)
+    assert segmenter.at_once(planes, 2)
+    assert segmenter.segment(packet(120, 2), discard_after=0) == []
+    segmenter.expire(planes, 2)
+    planes.settle()
+    assert read_xoff_word(planes, 0x4) == 0x44
+
+    # the other planes are not charged
+    assert not any(segmenter.at_once(planes, context) for context in (0, 1, 3, 5))
+
+    # plane 2 empties and context 2 starts on plane 1 at sequence 0
+    planes.cells[2] = 0
+    planes.settle()
+    assert planes.bits() == 0 and not segmenter.at_once(planes, 2)
+    cells = segmenter.segment(packet(120, 2))
+    assert [cell.plane for cell in cells] == [1, 1]
+    assert [cell.sequence for cell in cells] == [0, 1]
+    assert segmenter.counters["discarded_packets"] == 2
