@@ -10,6 +10,11 @@ package sar_tb_pkg;
   // the handshake takes about ten core cycles, and a bound of four times that still finds a reset that waits for a port
   localparam int RESET_READY_CYCLES = 24;
 
+  // A packet discarded at once has its beats taken at the input's rate. This bound on the cycles from its sop to
+  // its last beat leaves room for the input register and the segmenter's decision, and lies far below any discard
+  // limit that a run sets.
+  localparam int AT_ONCE_CYCLES = 50;
+
   // counter indices
   localparam int C_DATA_IN = 0;
   localparam int C_CONFIG_IN = 1;
@@ -71,6 +76,10 @@ package sar_tb_pkg;
     bit lossable;
     bit discardable;
     int cells;
+
+    // core cycles at which pkt_in took the sop and the last beat
+    longint sop_cycle;
+    longint end_cycle;
 
     function int length();
       return bytes.size();
@@ -2822,8 +2831,9 @@ module sar_slice_tb;
 
     // 64-byte packets of the moved context, each followed by a 1500-byte packet for each plane that XOFF does
     // not hold, with pkt_in and cell_out never stalled by the bench
-    task moved_context_rate(int moved, int held, int window_cycles, string name);
+    task moved_context_rate(int moved, int held, bit at_once, int window_cycles, string name);
       Frame first;
+      longint first_cycles;
       int others[$];
       int planes[$];
       int turn = 0;
@@ -2834,11 +2844,21 @@ module sar_slice_tb;
       for (int c = 0; c < CONTEXTS; c++) if (c != moved && ctx_plane_model[c] != held) others.push_back(c);
       for (int p = 0; p < 4; p++) if (p != held) planes.push_back(p);
 
-      // the first packet may wait for the discard limit
-      first = make_frame(0, $urandom_range(4095), moved, 64);
+      // The first packet is discarded at once when the plane that it belongs to is at its cap after an expiry,
+      // and otherwise waits for the discard limit once. The input registers hold a 64-byte packet whole, so
+      // this one has eight beats, to let a wait show on pkt_in.
+      first = make_frame(0, $urandom_range(4095), moved, 120);
       first.lossable = 1;
       pkt_in_queue.push_back(first);
       wait_taken(first);
+      first_cycles = first.end_cycle - first.sop_cycle;
+      $display("FIGURE %s_first_cycles %0d", name, first_cycles);
+      if (at_once && first_cycles > AT_ONCE_CYCLES)
+        fail($sformatf("first packet of moved context %0d held pkt_in for %0d core cycles from its sop, expected a discard at once within %0d",
+                       moved, first_cycles, AT_ONCE_CYCLES));
+      if (!at_once && first_cycles <= 1024)
+        fail($sformatf("first packet of moved context %0d taken %0d core cycles after its sop, before the discard limit of 1024",
+                       moved, first_cycles));
 
       cell_wait(1);
       cell_start = cell_cycles + 2000;
@@ -2901,7 +2921,7 @@ module sar_slice_tb;
       check_register(R_XOFF, xoff_word(4'b0001, 4'b0001), "xoff status with plane 0 at its cap after an expiry");
       write_register(R_PLANE + 16'(4 * 4), 32'd1);
       ctx_plane_model[4] = 1;
-      moved_context_rate(4, 0, 30000, "plane_move_full");
+      moved_context_rate(4, 0, 1, 30000, "plane_move_full");
       moved_context_settles(4);
 
       // plane 0 holding a single cell, with no cell of context 8 on it
@@ -2913,7 +2933,7 @@ module sar_slice_tb;
       core_wait(100);
       write_register(R_PLANE + 16'(4 * 8), 32'd2);
       ctx_plane_model[8] = 2;
-      moved_context_rate(8, 0, 20000, "plane_move_one_cell");
+      moved_context_rate(8, 0, 0, 20000, "plane_move_one_cell");
       moved_context_settles(8);
 
       // plane 0 empty, and context 12 moved to plane 3, which is held at its cap after an expiry
@@ -2924,8 +2944,110 @@ module sar_slice_tb;
       check_register(R_XOFF, xoff_word(4'b1000, 4'b1000), "xoff status with plane 3 at its cap after an expiry");
       write_register(R_PLANE + 16'(4 * 12), 32'd3);
       ctx_plane_model[12] = 3;
-      moved_context_rate(12, 3, 20000, "plane_move_to_held");
+      moved_context_rate(12, 3, 1, 20000, "plane_move_to_held");
       moved_context_settles(12);
+    endtask
+
+    // register 0x0010, free slots and the transmit counters that a discard moves
+    task read_discard_state(output logic [31:0] values[$]);
+      logic [15:0] addresses[$];
+      int counters[5] = '{C_DATA_IN, C_CELLS_QUEUED, C_PACKETS_QUEUED, C_DISCARDED, C_DROP_BEATS};
+      addresses.push_back(R_XOFF);
+      addresses.push_back(R_FREE);
+      foreach (counters[k]) addresses.push_back(R_COUNTER + 16'(4 * counters[k]));
+      read_registers(addresses, values);
+    endtask
+
+    task check_discard_state(logic [31:0] earlier[$], logic [31:0] xoff, logic [31:0] free, int data_in, int cells,
+                             int packets, int discarded, int beats, string when);
+      logic [31:0] values[$];
+      string names[5] = '{"data packets in", "cells queued", "packets queued", "discarded packets", "discarded beats"};
+      int added[5] = '{data_in, cells, packets, discarded, beats};
+      read_discard_state(values);
+      if (values[0] !== xoff) fail($sformatf("register 0010 reads %08h %s, expected %08h", values[0], when, xoff));
+      if (values[1] !== free) fail($sformatf("free slots read %08h %s, expected %08h", values[1], when, free));
+      foreach (names[k]) begin
+        if (values[k + 2] !== earlier[k + 2] + 32'(added[k]))
+          fail($sformatf("counter %s reads %0d %s, expected %0d", names[k], values[k + 2], when, earlier[k + 2] + 32'(added[k])));
+      end
+    endtask
+
+    // Context 2 is moved off plane 2 while XOFF holds plane 2 at 63 cells after an expiry there. Its packet
+    // belongs to plane 2 until plane 2 is empty, so it is discarded at once, and the packets behind it on pkt_in
+    // do not wait for the discard limit.
+    task run_plane_move_discarding();
+      Frame expired;
+      Frame moved;
+      int behind[3] = '{0, 1, 3};
+      int plane_before[4];
+      int whole_before;
+      int behind_limit = 200;
+      logic [31:0] held_state[$];
+      logic [31:0] expired_state[$];
+      longint cycles;
+      tx_consecutive_mode = 1;
+
+      // 63 cells of context 6 held on plane 2
+      write_register(R_DISCARD, 32'd2000);
+      hold_planes(4'b0100);
+      for (int k = 0; k < 9; k++) send_frame(6, 8 + 7 * PAYLOAD);
+      while (pkt_in_queue.size() > 0) core_wait(10);
+      core_wait(100);
+      read_discard_state(held_state);
+      if (held_state[0] !== xoff_word(4'b0100, 4'b0000) || held_state[1] !== 32'h0100_00C1)
+        fail($sformatf("plane 2 held at 63 cells: xoff %08h free %08h, expected %08h and 010000c1", held_state[0], held_state[1], xoff_word(4'b0100, 4'b0000)));
+
+      // the next packet of context 6 finds plane 2 at 63 cells and expires
+      expired = queue_frame(6, 120);
+      wait_taken(expired);
+      cycles = expired.end_cycle - expired.sop_cycle;
+      $display("FIGURE expired_packet_cycles %0d", cycles);
+      if (cycles <= 2000) fail($sformatf("packet at the cap of plane 2 taken %0d core cycles after its sop, before the discard limit of 2000", cycles));
+      check_discard_state(held_state, xoff_word(4'b0100, 4'b0100), 32'h0100_00C1, 1, 0, 0, 1, 7, "after the expiry on plane 2");
+      read_discard_state(expired_state);
+
+      // Context 2 moves to plane 1. The reference keeps its packet on plane 2, where it belongs while plane 2
+      // holds cells, and so expects none of its cells.
+      write_register(R_PLANE + 16'(4 * 2), 32'd1);
+      foreach (plane_before[p]) plane_before[p] = plane_cells[p];
+      whole_before = discarded_whole;
+      moved = queue_frame(2, 120);
+      foreach (behind[i]) send_frame(behind[i], 8 + 4 * PAYLOAD);
+
+      // Discarded at once, and the packets behind it go out. Their twelve cells need about 50 core cycles on
+      // cell_out, and the limit adds room for the pipeline.
+      wait_taken(moved);
+      cycles = moved.end_cycle - moved.sop_cycle;
+      $display("FIGURE moved_packet_cycles %0d", cycles);
+      if (cycles > AT_ONCE_CYCLES)
+        fail($sformatf("packet of context 2, moved off discarding plane 2, held pkt_in for %0d core cycles from its sop, expected a discard at once within %0d",
+                       cycles, AT_ONCE_CYCLES));
+      while ((plane_cells[0] - plane_before[0] < 4 || plane_cells[1] - plane_before[1] < 4 || plane_cells[3] - plane_before[3] < 4)
+             && core_cycles - moved.sop_cycle < 5000)
+        core_wait(1);
+      cycles = core_cycles - moved.sop_cycle;
+      $display("FIGURE behind_moved_cycles %0d", cycles);
+      if (cycles > behind_limit)
+        fail($sformatf("cells of the packets behind context 2 on planes 0, 1 and 3 took %0d core cycles from its sop to leave cell_out, expected %0d or fewer",
+                       cycles, behind_limit));
+      core_wait(100);
+      check_discard_state(expired_state, xoff_word(4'b0100, 4'b0100), 32'h0100_00C1, 4, 12, 3, 1, 7,
+                          "after the discard of the moved context");
+
+      // plane 2 drains, and context 2 starts on plane 1 at sequence 0
+      cell_wait(1);
+      cell_xoff_next = 4'b0000;
+      wait_plane_cells(2, plane_before[2] + 63, "after the release of plane 2");
+      tx_discard_plane[2] = 0;
+      check_register(R_XOFF, 32'd0, "xoff status after plane 2 drained");
+      ctx_plane_model[2] = 1;
+      plane_before[1] = plane_cells[1];
+      send_frame(2, 120);
+      drain();
+      if (plane_cells[1] - plane_before[1] != 2) fail($sformatf("%0d cells of context 2 on plane 1 after the move, expected 2", plane_cells[1] - plane_before[1]));
+      if (discarded_whole - whole_before != 2) fail($sformatf("%0d packets discarded whole, expected those of contexts 6 and 2", discarded_whole - whole_before));
+      write_register(R_DISCARD, 32'd1024);
+      check_free_slots();
     endtask
 
     // The cell side may stop inside a cell for good, so the reset handshake must not wait for cell_in.
@@ -3182,6 +3304,7 @@ module sar_slice_tb;
       // account for the beat taken at this edge
       if (fire) pkt_in_beats++;
       if (fire && frame != null) begin
+        if (beat == 0) frame.sop_cycle = core_cycles;
         if (beat == 0 && !frame.stray) begin
           if (frame.is_config()) config_frames_accepted++;
           else begin
@@ -3191,6 +3314,7 @@ module sar_slice_tb;
         end
         beat++;
         if (beat == beats) begin
+          frame.end_cycle = core_cycles;
           if (pkt_in_queue.size() > 0 && pkt_in_queue[0] == frame) void'(pkt_in_queue.pop_front());
           frame = null;
         end
@@ -3442,6 +3566,7 @@ module sar_slice_tb;
           "rx_timeout_max": bench.run_rx_timeout_max();
           "rx_discard_age": bench.run_rx_discard_age();
           "xoff_plane_move": bench.run_xoff_plane_move();
+          "plane_move_discarding": bench.run_plane_move_discarding();
           "core_reset_partial_cell": bench.run_core_reset_partial_cell();
           "config_cut": bench.run_config_cut();
           default: fail($sformatf("unknown test %s", current_test));
