@@ -40,6 +40,9 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - bench runs rx_timeout_max, rx_discard_age, xoff_plane_move, core_reset_partial_cell and config_cut
      - the RTL before the five port repairs (commit 88a734b)
      - ``context 5 reads state 1 (active) 256.60 ticks after its last cell, with a timeout of 255 ticks``; ``context 9 reads state 0 (idle) 0.49 ticks after its last cell`` (counter 16 read 10, expected 0); ``cell_out carried 0.2581 beats per cycle over 30000 cell cycles``; ``pkt_in_ready still low 4000 core cycles after a core reset of 4 cycles with cell_in stopped after 1 of a cell's 4 beats`` (10 of 14 cases); ``0 of 18 cells queued on planes 1 to 3 left cell_out``. All five pass on the repaired RTL
+   * - bench runs plane_move_discarding and xoff_plane_move, and the reference model's test_leaving_a_discarding_plane_is_discarded_at_once
+     - the segmenter and the reference model before the repair that discards a packet at once while the plane that its context waits to leave is at its cap after an expiry (``rtl/segmenter.sv`` of commit 5b83be4, ``model/sar_model/segment.py`` of commit 270fdae)
+     - ``packet of context 2, moved off discarding plane 2, held pkt_in for 2009 core cycles from its sop, expected a discard at once within 50`` and ``cells of the packets behind context 2 on planes 0, 1 and 3 took 2089 core cycles from its sop to leave cell_out, expected 200 or fewer``; ``first packet of moved context 4 held pkt_in for 1033 core cycles from its sop, expected a discard at once within 50``; the model test failed on ``assert segmenter.at_once(planes, 2)``. All pass on the repaired RTL and model
    * - top-level testbench
      - the sign-off command's mutants
      - 28 of 30 and 19 of 20 caught
