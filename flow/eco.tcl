@@ -106,18 +106,16 @@ proc cell_changed {inst} {
 set repair_start [clock seconds]
 remove_fillers
 global_route -start_incremental
-# The electrical steps see the scan-enable tree too: func mode holds scan_en at 0 by case analysis, so the timer
-# gives that tree no slew, and run 20's routed tree reached 324 ps at TT and 344 ps at FF on 71 SE pins in shift
-# mode against the 320 ps limit, unseen here. The case analysis is lifted for the two steps and set back to func
-# mode's value before the timing repair.
-unset_case_analysis [get_ports scan_en]
 # long nets over 85% of the slew limit on their routed wires get a buffer for their far loads
 # (run 10: the banks' write-data nets rose from under the design repair's margin on its estimates to 379 ps routed)
-puts "ECO: [split_slow_nets 0.85 BUFx6f_ASAP7_75t_L] slow nets split"
+puts "ECO: [split_slow_nets [slow_pins 0.85] BUFx6f_ASAP7_75t_L] slow nets split"
+# Scan-enable nets are split from half the limit, because the reroute below can change a long net's tree: run 20's
+# took net9689 (71 SE pins, 13.3 fF of wire before and after) from 47 to 87 ps of Elmore delay at its far pins and
+# to 344 ps of slew at FF. They carry a static level, so a split costs no timing in either mode.
+puts "ECO: [split_slow_nets [slow_pins 0.5 SE] BUFx6f_ASAP7_75t_L] scan-enable nets split"
 # the margins cover the step that routing every net again makes: on run 09 a round with margins of 0 and 5 ps reached
 # setup -6.4 ps and hold -8.5 ps after the reroute
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
 # no buffer removal in the incremental window, as in flow/global_route.tcl (GRT-0228 after a removal taken back)
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 5

@@ -8,9 +8,9 @@ proc slew_limit {} {
   return $limit
 }
 
-# standard-cell input pins whose slew is above a fraction of the limit
+# standard-cell input pins whose slew is above a fraction of the limit, of one pin name if given
 # (a design-wide limit set for the search would stay on the macros' pins, whose own limit is higher)
-proc slow_pins {fraction} {
+proc slow_pins {fraction {pin_name ""}} {
   set threshold [expr {$fraction * [slew_limit]}]
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -23,6 +23,9 @@ proc slow_pins {fraction} {
       }
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {$pin_name ne "" && [[$iterm getMTerm] getName] ne $pin_name} {
         continue
       }
       set name "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -51,9 +54,9 @@ proc pin_location {pin} {
 # The resizer's own design repair times the nets it looks at on its estimates, which put these nets
 # under the limit (run 10: the banks' write-data nets, 127 um along the macro row, 379 ps routed).
 # A buffer halfway between the driver and the centre of the far loads takes those loads over.
-proc split_slow_nets {fraction buffer_cell} {
+proc split_slow_nets {pins buffer_cell} {
   set nets [dict create]
-  foreach name [slow_pins $fraction] {
+  foreach name $pins {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       continue
