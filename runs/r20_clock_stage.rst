@@ -122,11 +122,15 @@ slew at TT and FF in both modes:
 
 The pins are 71 scan-enable inputs on one net (``net9689``, driven by ``wire9689``, a BUFx24 SLVT), under the
 configuration unit's counters 9 to 15, event_held, group_value[25] and a few read-return flops. The driver's own
-output slew is 32 ps at SS, so the slew at the pins comes from the net's wire. The ECO stage's slew step reads slew at
-SS alone and only swaps a driver's flavour: it took this driver from RVT to LVT and then to SLVT, for 321.2 and
-322.5 ps at SS before the swaps. At TT and FF the pins read more slew than at SS, and the step did not read those corners. The
-next attempt splits the net in a scripted ECO on the routed database and judges slew at every corner; it was not
-made in this run. The item stands in ``signoff/pending``.
+output slew is 32 ps at SS, so the slew at the pins comes from the net's wire. The ECO stage splits long nets over
+85% of the slew limit before it routes every signal net again, and after that reroute it can only swap a driver's
+flavour. The net was under the split threshold on the routing stage's wires, and the reroute gave it another tree:
+its extracted wire capacitance stayed about the same (13.29 fF from the routing stage's SPEF, 13.38 fF from the ECO
+stage's), but the Elmore delay from the driver to its far SE pins, computed from the two SPEFs' resistor trees, rose
+from 47 to 87 ps. The flavour step, which reads the two corners that the flow loads (SS and FF), then took the driver
+from RVT to LVT and to SLVT for about 1 ps a swap, which could not bring the net under the limit. This cause was
+established on run 20's databases after its sign-off. The next attempt splits scan-enable nets from half the slew limit before the reroute. The item
+stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +191,8 @@ What failed or went unchecked
 -----------------------------
 
 - Slew at TT and FF on one scan-enable net, over the cell library's 320 ps: the electrical check fails, and
-  release 1.1 is not signed off. The flow's slew repair in the ECO stage reads SS alone.
+  release 1.1 is not signed off. The ECO stage's reroute gave the net a longer tree after its split step had judged
+  it on the routing stage's wires.
 - Hold at FF is +2.78 ps, against +7.46 ps in run 19; it passes, with less margin.
 - The release bars were not run, since the block is not signed off.
 - The stages from synthesis to placement were not run again; they are run 19's files, found current by their
