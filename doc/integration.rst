@@ -3,7 +3,7 @@ Integration notes
 
 ``sar_slice`` is a hard block of 306 by 153 um with ten SRAM macros inside. The line card places eight copies, one per 100G port. Signals route on M1 to M7 inside the block, and M8 and M9 carry only the block's power straps, so the chip's power mesh lands on them and chip signals may not cross the block on M8 or M9.
 
-The layout figures below (clock arrivals, IR drop, power, views and their sizes) are those of release 1.0.1, the released block (run 16, commit 5081fbc). Release 1.1 changes no pin, port budget or outline, and its layout (run 20) is not signed off, so its figures are given in the README and the run record and not here.
+The layout figures below (clock arrivals, IR drop, power, views and their sizes, the timing models' read-back) are those of release 1.0.1 (run 16, commit 5081fbc) and have not been brought up to release 1.1. Release 1.1 (run 21, commit 04d041f) is the released block; it changes no pin, port budget or outline, and its figures (clock arrivals, IR drop, power, read-back) are given in the README and in its run record, not here.
 
 Pins
 ----
@@ -39,7 +39,7 @@ Pins
 Clocks and resets
 -----------------
 
-core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree, described in the specification's clock-tree section (a three-level trunk from the pin, branches balanced to a target, the memories targeted 20 ps ahead of the registers), adds its insertion delay, which the specification limits to 350 ps at SS. On the released block (release 1.0.1: run 16, commit 5081fbc) with extracted parasitics, core_clk reaches its registers and memories at 254.8 to 326.0 ps at SS (register median 288.8 ps, memories 255.8 to 298.5 ps) and 171.3 to 224.6 ps at FF (register median 200.7 ps, memories 178.2 to 205.8 ps), and cell_clk at 177.8 to 249.3 ps at SS (median 223.2 ps) and 114.6 to 167.8 ps at FF (median 140.0 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks in run 16, without derate, are 269.9 ps (core_clk) and 205.9 ps (cell_clk) at SS, 214.8 and 156.1 ps at TT, and 186.5 and 130.7 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release that it takes. Since release 1.0.1 the build repeats, so a rebuild of its commit gives the same arrivals; a later change to the layout moves them. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
+core_clk must arrive at the northeast corner pin, where the chip's clock spine ends. The block's own tree, described in the specification's clock-tree section (a three-level trunk from the pin, branches balanced to a target, the memories targeted 20 ps ahead of the registers), adds its insertion delay, which the specification limits to 350 ps at SS. On release 1.0.1's block (run 16, commit 5081fbc) with extracted parasitics, core_clk reaches its registers and memories at 254.8 to 326.0 ps at SS (register median 288.8 ps, memories 255.8 to 298.5 ps) and 171.3 to 224.6 ps at FF (register median 200.7 ps, memories 178.2 to 205.8 ps), and cell_clk at 177.8 to 249.3 ps at SS (median 223.2 ps) and 114.6 to 167.8 ps at FF (median 140.0 ps); these are late arrivals with the 5% derate, from ``scripts/check_clock.tcl``. The sign-off command's mean arrivals at the clock sinks in run 16, without derate, are 269.9 ps (core_clk) and 205.9 ps (cell_clk) at SS, 214.8 and 156.1 ps at TT, and 186.5 and 130.7 ps at FF. The chip should balance the slices with their neighbours from the timing models of the release that it takes. Since release 1.0.1 the build repeats, so a rebuild of its commit gives the same arrivals; a later change to the layout moves them. cell_clk comes from the SerDes and is asynchronous to core_clk. The chip does not need to balance the two.
 
 Both reset pins are asynchronous, active low, and synchronised inside the block. Each must be held low for at least four cycles of its own clock. Either domain may be reset alone. The first transfer after a reset is accepted once pkt_in_ready rises, within 22 core cycles of the later reset pin's rise while the ports are idle (interface chapter, Resets).
 
@@ -159,7 +159,7 @@ The script also writes ``cells/dont_use.txt``, the removed cells as a dont-use l
 
 ``make views`` first rebuilds any stage that is out of date. For a folder that already holds the final files of a run (``final.odb``, ``final.v``, ``final.spef``, ``final.gds`` and ``cells/allowed.txt``), ``make views VIEWS_ONLY=1 FLOW_DIR=FOLDER`` writes the views from those files and rebuilds nothing.
 
-Run 16, the release run, wrote the released views with ``make views`` from its final database (after the ECO and the ECO pass), inside its ``make signoff``. The sign-off command judges the final database, GDS and netlist that the views are copied or written from. The committed views were compared by the rebuilt check with those that run 15, the first build of the same commit, wrote on its own empty folder, and all seven were equal (``runs/r16_release.rst``). The timing models of release 1.0.1 were read back against the flat block in run 17 (above). Release 1.0 (run 14, commit 765da2d) is replaced by release 1.0.1; its layout does not rebuild from its commit. Views of earlier runs (08, 10, 13 and 14) are not released.
+Run 16, the release run of release 1.0.1, wrote its views with ``make views`` from its final database (after the ECO and the ECO pass), inside its ``make signoff``. The sign-off command judges the final database, GDS and netlist that the views are copied or written from. The committed views were compared by the rebuilt check with those that run 15, the first build of the same commit, wrote on its own empty folder, and all seven were equal (``runs/r16_release.rst``). The timing models of release 1.0.1 were read back against the flat block in run 17 (above). Release 1.0 (run 14, commit 765da2d) is replaced by release 1.0.1; its layout does not rebuild from its commit. Views of earlier runs (08, 10, 13 and 14) are not released.
 
 Known limits
 ------------

@@ -213,3 +213,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0
      - 26,382 (58.2%)
+   * - `21 <r21_release_1_1.rst>`_
+     - 04d041f
+     - release 1.1 by the whole flow from an empty folder, with the plane-change remainder's RTL repair and the ECO stage's scan-enable split, and the sign-off with --record: SIGNOFF PASS (28 passed), own checks all pass, slew 288.7 ps at worst, core_clk skew 68.9 ps and insertion 342.6 ps at SS
+     - +6.7
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 26,411 (58.3%)
