@@ -10,7 +10,8 @@ at 4 threads, detailed routing at 8). Against run 20 its stage inputs differ in 
   signal net again.
 
 A first attempt of this run at the same stage inputs was stopped by a restart of the machine during its detailed
-routing; its build folder was lost with the machine, so nothing of it is compared here.
+routing; its build folder was lost with the machine, so none of its files could be compared with this run's (see
+the last section).
 
 Why the RTL change
 ------------------
