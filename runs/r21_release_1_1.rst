@@ -128,15 +128,15 @@ files; see the section Release bars.
    * - clock-pin slew at TT
      - 49.76 ps
      - 40.06 ps (``u_reassembler.g_context[0].value[11]``)
-   * - port-register skew (core_clk, SS)
-     - 33.1 ps
-     - 29.1 ps
+   * - sign-off skew figure, port-register skew (core_clk, SS)
+     - 63.9 ps, 33.1 ps
+     - 64.9 ps, 29.1 ps
    * - IR drop, VDD and VSS
      - 1.58%, 1.53%
      - 1.60%, 1.46%
    * - power at TT
-     - 118.5 mW
-     - 118.3 mW
+     - 118.5 mW (clock network 14.3 mW)
+     - 118.3 mW (clock network 14.3 mW)
    * - DRC markers in the 14 rules that stock blocks break
      - 125,928, not judged
      - 126,329, not judged
@@ -200,5 +200,5 @@ What failed or went unchecked
 - A second build of 04d041f to show that the layout repeats was not made. A first attempt at the same stage inputs,
   stopped by a machine restart during detailed routing, noted +11.60 ps of setup after placement against this run's
   +22.63 ps; its files were lost with the machine, so whether the two placements differ was not checked.
-- The integration notes' layout figures and the critical-path notes are still release 1.0.1's (run 16).
-- The sign-off command's power figures were read for the total only; the split by group was not read in this run.
+- The critical-path notes are still release 1.0.1's (run 16); the integration notes now give release 1.1's figures,
+  and their read-back figures were not broken down by port.
