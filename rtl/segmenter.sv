@@ -201,6 +201,7 @@ module segmenter
   logic take_ok;
   logic at_once;
   logic waiting;
+  logic waited_out;
   logic expire;
   logic emit;
   logic close;
@@ -236,7 +237,8 @@ module segmenter
                                   || (plane_expired[packet_plane] && !plane_below_cap[packet_plane])
                                 : plane_expired[plane_select] && !plane_below_cap[plane_select]);
   assign waiting = need_take && beat_space && !take_ok && !kept_place && !at_once;
-  assign expire = (waiting && over_limit) || at_once;
+  assign waited_out = waiting && over_limit;
+  assign expire = waited_out || at_once;
 
   assign emit = emit_request && beat_space && (!need_take || take_ok);
   assign close = emit && next_beat == 2'd3;
@@ -480,11 +482,12 @@ module segmenter
     end
   end
 
+  // only a wait that ran out starts either discard rule, since a packet discarded at once has not waited
   always_ff @(posedge clk) begin
     for (int p = 0; p < PLANES; p++) begin
       if (reset) begin
         plane_expired[p] <= 1'b0;
-      end else if (expire && (draining ? packet_plane : plane_select) == 2'(p)) begin
+      end else if (waited_out && (draining ? packet_plane : plane_select) == 2'(p)) begin
         plane_expired[p] <= 1'b1;
       end else if (plane_below_cap[p]) begin
         plane_expired[p] <= 1'b0;
@@ -492,7 +495,7 @@ module segmenter
 
       if (reset) begin
         drain_expired[p] <= 1'b0;
-      end else if (expire && draining && packet_plane == 2'(p)) begin
+      end else if (waited_out && draining && packet_plane == 2'(p)) begin
         drain_expired[p] <= 1'b1;
       end else if (plane_empty[p]) begin
         drain_expired[p] <= 1'b0;
