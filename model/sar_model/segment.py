@@ -15,6 +15,7 @@ class PlaneState:
 
     discarding: an expiry while the plane was at its cap, held until the plane is below 63 cells.
     drained: an expiry of a packet whose context waited to leave the plane, held until the plane is empty.
+    A packet discarded at once has not waited, so it is no expiry and sets neither flag.
     """
     cells: list = field(default_factory=lambda: [0] * PLANES)
     discarding: list = field(default_factory=lambda: [False] * PLANES)

@@ -127,9 +127,8 @@ def test_leaving_a_discarding_plane_is_discarded_at_once():
     assert segmenter.leaving(planes, 2)
     assert segmenter.at_once(planes, 2)
     assert segmenter.segment(packet(120, 2), discard_after=0) == []
-    segmenter.expire(planes, 2)
     planes.settle()
-    assert read_xoff_word(planes, 0x4) == 0x44
+    assert read_xoff_word(planes, 0x4) == 0x44 and not planes.drained[2]
 
     # the other planes are not charged
     assert not any(segmenter.at_once(planes, context) for context in (0, 1, 3, 5))
@@ -142,3 +141,53 @@ def test_leaving_a_discarding_plane_is_discarded_at_once():
     assert [cell.plane for cell in cells] == [1, 1]
     assert [cell.sequence for cell in cells] == [0, 1]
     assert segmenter.counters["discarded_packets"] == 2
+
+
+def test_discard_at_once_after_a_cap_expiry_starts_no_drain_rule():
+    segmenter = Segmenter()
+    planes = PlaneState()
+
+    # context 10 expires at the cap of held plane 2, and context 6, moved to plane 1, is discarded at once
+    planes.cells[2] = 63
+    segmenter.segment(packet(120, 10), discard_after=0)
+    segmenter.expire(planes, 10)
+    planes.settle()
+    segmenter.plane[6] = 1
+    assert segmenter.at_once(planes, 6)
+    segmenter.segment(packet(120, 6), discard_after=0)
+    planes.settle()
+    assert read_xoff_word(planes, 0x4) == 0x44
+
+    # XOFF ends and one cell leaves: no rule holds, and context 6 waits for plane 2 to empty
+    planes.cells[2] = 62
+    planes.settle()
+    assert read_xoff_word(planes, 0x0) == 0x00
+    assert segmenter.leaving(planes, 6) and not segmenter.at_once(planes, 6)
+    planes.cells[2] = 0
+    planes.settle()
+    cells = segmenter.segment(packet(120, 6))
+    assert [cell.plane for cell in cells] == [1, 1]
+
+
+def test_discard_at_once_after_a_drain_expiry_starts_no_cap_rule():
+    segmenter = Segmenter()
+    planes = PlaneState()
+
+    # context 7 waits to leave held plane 3 and expires, and plane 3 is then filled to 63 cells by context 11
+    planes.cells[3] = 2
+    segmenter.plane[7] = 1
+    assert segmenter.leaving(planes, 7) and not segmenter.at_once(planes, 7)
+    segmenter.segment(packet(120, 7), discard_after=0)
+    segmenter.expire(planes, 7)
+    planes.settle()
+    assert read_xoff_word(planes, 0x8) == 0x88 and not planes.discarding[3]
+    planes.cells[3] = 63
+    planes.settle()
+    assert read_xoff_word(planes, 0x8) == 0x88
+
+    # context 7 is discarded at once by the drain rule, and context 11, which stays on plane 3, is not
+    assert segmenter.at_once(planes, 7)
+    segmenter.segment(packet(120, 7), discard_after=0)
+    planes.settle()
+    assert not planes.discarding[3]
+    assert not segmenter.at_once(planes, 11)
