@@ -43,6 +43,9 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - bench runs plane_move_discarding and xoff_plane_move, and the reference model's test_leaving_a_discarding_plane_is_discarded_at_once
      - the segmenter and the reference model before the repair that discards a packet at once while the plane that its context waits to leave is at its cap after an expiry (``rtl/segmenter.sv`` of commit 5b83be4, ``model/sar_model/segment.py`` of commit 270fdae)
      - ``packet of context 2, moved off discarding plane 2, held pkt_in for 2009 core cycles from its sop, expected a discard at once within 50`` and ``cells of the packets behind context 2 on planes 0, 1 and 3 took 2089 core cycles from its sop to leave cell_out, expected 200 or fewer``; ``first packet of moved context 4 held pkt_in for 1033 core cycles from its sop, expected a discard at once within 50``; the model test failed on ``assert segmenter.at_once(planes, 2)``. All pass on the repaired RTL and model
+   * - bench run discard_rule_start
+     - the segmenter before the repair that lets only a wait past the discard limit start a plane's discards at once (``rtl/segmenter.sv`` of commit e5dcc43)
+     - ``xoff status with plane 2 below its cap and not empty register 0010 reads 00000040, expected 00000000``, ``packet of context 6 waiting to leave plane 2 below its cap taken 8 core cycles after its sop, expected a wait until plane 2 is empty`` and ``0 cells of context 6 on plane 1 after plane 2 drained, expected 2``; ``packet of context 11 at the cap of plane 3 taken 8 core cycles after its sop, before the discard limit of 1000``. It passes on the repaired RTL, where the two packets wait 243 and 1009 core cycles
    * - top-level testbench
      - the sign-off command's mutants
      - 28 of 30 and 19 of 20 caught

@@ -3050,6 +3050,158 @@ module sar_slice_tb;
       check_free_slots();
     endtask
 
+    // Context 6 waits to leave plane 2 and is discarded at once there, since plane 2 is at its cap after an
+    // expiry. That discard has not waited and must not make later packets that wait to leave plane 2 discarded at
+    // once. Once plane 2 falls below its cap, the next packet of context 6 waits for plane 2 to empty.
+    task at_once_starts_no_drain_rule();
+      Frame frame;
+      int plane_before[4];
+      int whole_before;
+      int cells_ahead;
+      logic [31:0] held_state[$];
+      logic [31:0] expired_state[$];
+      longint cycles;
+
+      // 63 cells of context 10 held on plane 2
+      write_register(R_DISCARD, 32'd2000);
+      hold_planes(4'b0100);
+      foreach (plane_before[p]) plane_before[p] = plane_cells[p];
+      whole_before = discarded_whole;
+      for (int k = 0; k < 9; k++) send_frame(10, 8 + 7 * PAYLOAD);
+      while (pkt_in_queue.size() > 0) core_wait(10);
+      core_wait(100);
+      read_discard_state(held_state);
+
+      // an expiry at the cap
+      frame = queue_frame(10, 120);
+      wait_taken(frame);
+      cycles = frame.end_cycle - frame.sop_cycle;
+      $display("FIGURE plane_two_expired_cycles %0d", cycles);
+      if (cycles <= 2000) fail($sformatf("packet at the cap of plane 2 taken %0d core cycles after its sop, before the discard limit of 2000", cycles));
+      check_discard_state(held_state, xoff_word(4'b0100, 4'b0100), 32'h0100_00C1, 1, 0, 0, 1, 7, "after the expiry on plane 2");
+      read_discard_state(expired_state);
+
+      // context 6 moved to plane 1 still belongs to plane 2
+      write_register(R_PLANE + 16'(4 * 6), 32'd1);
+      frame = queue_frame(6, 120);
+      wait_taken(frame);
+      cycles = frame.end_cycle - frame.sop_cycle;
+      $display("FIGURE plane_two_at_once_cycles %0d", cycles);
+      if (cycles > AT_ONCE_CYCLES)
+        fail($sformatf("packet of context 6, moved off discarding plane 2, held pkt_in for %0d core cycles from its sop, expected a discard at once within %0d",
+                       cycles, AT_ONCE_CYCLES));
+      check_discard_state(expired_state, xoff_word(4'b0100, 4'b0100), 32'h0100_00C1, 1, 0, 0, 1, 7, "after the discard at once of context 6");
+
+      // plane 2 released, and one cell out puts it below its cap
+      cell_wait(1);
+      cell_xoff_next = 4'b0000;
+      while (plane_cells[2] == plane_before[2] && core_cycles - frame.end_cycle < 5000) core_wait(1);
+      check_register(R_XOFF, 32'd0, "xoff status with plane 2 below its cap and not empty");
+
+      // no expiry is left to discard at once, so context 6 waits for plane 2 to empty
+      ctx_plane_model[6] = 1;
+      frame = queue_frame(6, 120);
+      wait_taken(frame);
+      cycles = frame.end_cycle - frame.sop_cycle;
+      $display("FIGURE plane_two_wait_cycles %0d", cycles);
+      if (cycles <= AT_ONCE_CYCLES)
+        fail($sformatf("packet of context 6 waiting to leave plane 2 below its cap taken %0d core cycles after its sop, expected a wait until plane 2 is empty",
+                       cycles));
+      while (plane_cells[1] == plane_before[1] && core_cycles - frame.sop_cycle < 5000) core_wait(1);
+      cells_ahead = plane_cells[2] - plane_before[2];
+      if (plane_cells[1] != plane_before[1] && cells_ahead != 63)
+        fail($sformatf("first cell of context 6 on plane 1 left cell_out after %0d of the 63 cells of plane 2", cells_ahead));
+      wait_plane_cells(2, plane_before[2] + 63, "after the release of plane 2");
+      tx_discard_plane[2] = 0;
+      drain();
+      if (plane_cells[1] - plane_before[1] != 2) fail($sformatf("%0d cells of context 6 on plane 1 after plane 2 drained, expected 2", plane_cells[1] - plane_before[1]));
+      if (discarded_whole - whole_before != 2) fail($sformatf("%0d packets discarded whole, expected those of contexts 10 and 6", discarded_whole - whole_before));
+      check_discard_state(expired_state, 32'd0, 32'h0100_0100, 2, 2, 1, 1, 7, "after context 6 moved to plane 1");
+      write_register(R_DISCARD, 32'd1024);
+      check_free_slots();
+    endtask
+
+    // Context 7 waits to leave plane 3 for plane 1 and expires, and its later packets are discarded at once until
+    // plane 3 is empty. Such a discard has not waited at the cap, so context 11, which stays on plane 3, must still
+    // wait for the discard limit when plane 3 is at its cap.
+    task at_once_starts_no_cap_rule();
+      Frame frame;
+      int plane_before[4];
+      int whole_before;
+      logic [31:0] state[$];
+      longint cycles;
+
+      // two cells of context 11 held on plane 3
+      write_register(R_DISCARD, 32'd1000);
+      hold_planes(4'b1000);
+      foreach (plane_before[p]) plane_before[p] = plane_cells[p];
+      whole_before = discarded_whole;
+      send_frame(11, 120);
+      while (pkt_in_queue.size() > 0) core_wait(10);
+      core_wait(100);
+      read_discard_state(state);
+
+      // context 7 waits for plane 3 to empty, and expires
+      write_register(R_PLANE + 16'(4 * 7), 32'd1);
+      frame = queue_frame(7, 120);
+      wait_taken(frame);
+      cycles = frame.end_cycle - frame.sop_cycle;
+      $display("FIGURE plane_three_drain_expired_cycles %0d", cycles);
+      if (cycles <= 1000)
+        fail($sformatf("packet of context 7 waiting to leave plane 3 taken %0d core cycles after its sop, before the discard limit of 1000", cycles));
+      check_discard_state(state, xoff_word(4'b1000, 4'b1000), 32'h0100_00FE, 1, 0, 0, 1, 7, "after the expiry of context 7");
+
+      // context 11 fills plane 3 to its cap
+      for (int k = 0; k < 8; k++) send_frame(11, 8 + 7 * PAYLOAD);
+      send_frame(11, 8 + 5 * PAYLOAD);
+      while (pkt_in_queue.size() > 0) core_wait(10);
+      core_wait(100);
+      read_discard_state(state);
+      if (state[0] !== xoff_word(4'b1000, 4'b1000) || state[1] !== 32'h0100_00C1)
+        fail($sformatf("plane 3 held at 63 cells: xoff %08h free %08h, expected %08h and 010000c1", state[0], state[1], xoff_word(4'b1000, 4'b1000)));
+
+      // context 7 discarded at once
+      frame = queue_frame(7, 120);
+      wait_taken(frame);
+      cycles = frame.end_cycle - frame.sop_cycle;
+      $display("FIGURE plane_three_at_once_cycles %0d", cycles);
+      if (cycles > AT_ONCE_CYCLES)
+        fail($sformatf("packet of context 7 waiting to leave plane 3 after an expiry there held pkt_in for %0d core cycles from its sop, expected a discard at once within %0d",
+                       cycles, AT_ONCE_CYCLES));
+      check_discard_state(state, xoff_word(4'b1000, 4'b1000), 32'h0100_00C1, 1, 0, 0, 1, 7, "after the discard at once of context 7");
+      read_discard_state(state);
+
+      // context 11 waits out the limit at the cap
+      frame = queue_frame(11, 120);
+      wait_taken(frame);
+      cycles = frame.end_cycle - frame.sop_cycle;
+      $display("FIGURE plane_three_cap_wait_cycles %0d", cycles);
+      if (cycles <= 1000)
+        fail($sformatf("packet of context 11 at the cap of plane 3 taken %0d core cycles after its sop, before the discard limit of 1000", cycles));
+      check_discard_state(state, xoff_word(4'b1000, 4'b1000), 32'h0100_00C1, 1, 0, 0, 1, 7, "after the expiry of context 11");
+
+      // plane 3 drains, and context 7 starts on plane 1
+      cell_wait(1);
+      cell_xoff_next = 4'b0000;
+      wait_plane_cells(3, plane_before[3] + 63, "after the release of plane 3");
+      tx_discard_plane[3] = 0;
+      check_register(R_XOFF, 32'd0, "xoff status after plane 3 drained");
+      ctx_plane_model[7] = 1;
+      send_frame(7, 120);
+      drain();
+      if (plane_cells[1] - plane_before[1] != 2) fail($sformatf("%0d cells of context 7 on plane 1 after the move, expected 2", plane_cells[1] - plane_before[1]));
+      if (discarded_whole - whole_before != 3) fail($sformatf("%0d packets discarded whole, expected two of context 7 and one of context 11", discarded_whole - whole_before));
+      write_register(R_DISCARD, 32'd1024);
+      check_free_slots();
+    endtask
+
+    // only an expiry starts a discard at once
+    task run_discard_rule_start();
+      tx_consecutive_mode = 1;
+      at_once_starts_no_drain_rule();
+      at_once_starts_no_cap_rule();
+    endtask
+
     // The cell side may stop inside a cell for good, so the reset handshake must not wait for cell_in.
     int reset_ready_most = 0;
 
@@ -3567,6 +3719,7 @@ module sar_slice_tb;
           "rx_discard_age": bench.run_rx_discard_age();
           "xoff_plane_move": bench.run_xoff_plane_move();
           "plane_move_discarding": bench.run_plane_move_discarding();
+          "discard_rule_start": bench.run_discard_rule_start();
           "core_reset_partial_cell": bench.run_core_reset_partial_cell();
           "config_cut": bench.run_config_cut();
           default: fail($sformatf("unknown test %s", current_test));
