@@ -454,3 +454,5 @@ Revision 1.0 of the interface differs in two registers. Its identification regis
 - a packet whose plane change waits for a plane that XOFF holds waits for the discard limit every time;
 - a core reset while cell_in has stopped inside a cell completes only when another cell arrives;
 - a data packet cut by a configuration packet is closed only at the next data sop.
+
+Release 1.1, which has revision 1.1, differs from release 1.1.1 in one case. A packet discarded at once under one of the two rules of the row "plane after an expiry" starts the other rule for its plane. Packets that should wait for the old plane to empty after XOFF has ended are then discarded, and a packet of a context that stays on a plane at its cap is discarded without waiting for the discard limit.
