@@ -74,7 +74,7 @@
       "+test=rx_timeout,rx_timeout_max",
       "+test=rx_slots",
       "+test=rx_admission",
-      "+test=xoff,xoff_plane_move,plane_move_discarding,discard_rule_start",
+      "+test=xoff,xoff_plane_move,plane_move_discarding,discard_rule_start,drain_rule_planes",
       "+test=config",
       "+test=backpressure",
       "+test=tx_errors,config_cut",

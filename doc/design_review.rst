@@ -117,7 +117,7 @@ Second review
      - One plane in XOFF reduces the other three to a few percent of the port rate
      - high
      - after one expiry, later packets for that plane are discarded at once until its queue falls below the cap; a packet whose plane change waits for a held old plane belongs to that plane, so it is discarded at once while that plane is at its cap after an expiry, and after one expiry of such a waiting packet until the old plane is empty
-     - xoff; xoff_plane_move (0.95 or more of the port rate with the old plane held full, holding one cell, and with a context moved onto a held plane); plane_move_discarding (a context moved off a held plane that discards at its cap has its packet discarded within 50 core cycles of the sop, and the packets of the other planes behind it leave at once); discard_rule_start (a discard at once starts neither rule: a moved context's packet waits for its old plane to empty once that plane is below its cap, and a packet of a context that stays on a plane at its cap waits for the discard limit)
+     - xoff; xoff_plane_move (0.95 or more of the port rate with the old plane held full, holding one cell, and with a context moved onto a held plane); plane_move_discarding (a context moved off a held plane that discards at its cap has its packet discarded within 50 core cycles of the sop, and the packets of the other planes behind it leave at once); discard_rule_start (a discard at once starts neither rule: a moved context's packet waits for its old plane to empty once that plane is below its cap, and a packet of a context that stays on a plane at its cap waits for the discard limit); drain_rule_planes (on each of the four planes, an expiry of a packet that waits for its old plane to empty sets the plane's bit below the cap and discards the next such packet at once)
 
 Release 1.1
 -----------

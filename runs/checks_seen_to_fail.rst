@@ -46,6 +46,9 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - bench run discard_rule_start
      - the segmenter before the repair that lets only a wait past the discard limit start a plane's discards at once (``rtl/segmenter.sv`` of commit e5dcc43)
      - ``xoff status with plane 2 below its cap and not empty register 0010 reads 00000040, expected 00000000``, ``packet of context 6 waiting to leave plane 2 below its cap taken 8 core cycles after its sop, expected a wait until plane 2 is empty`` and ``0 cells of context 6 on plane 1 after plane 2 drained, expected 2``; ``packet of context 11 at the cap of plane 3 taken 8 core cycles after its sop, before the discard limit of 1000``. It passes on the repaired RTL, where the two packets wait 243 and 1009 core cycles
+   * - bench run drain_rule_planes
+     - the segmenter with plane 1's drain flag never set (``&& p != 1`` added to the set condition of ``drain_expired`` in ``rtl/segmenter.sv``, as in the sign-off command's mutant that holds that plane's compare at 0), and in a second run plane 2's
+     - ``register 0010 reads 00000002 with plane 1 below its cap and not empty after the drain expiry of context 5, expected 00000022`` and ``packet of context 5 waiting to leave plane 1 after a drain expiry there held pkt_in for 209 core cycles from its sop, expected a discard at once within 50``; for plane 2 ``register 0010 reads 00000004 ... expected 00000044`` and the same wait of 209 cycles for context 6. Planes 0 and 3 fail the same way when theirs is left out. It passes on the RTL as committed, where the second packet of the moved context is taken 8 core cycles after its sop on every plane
    * - the reference model's test_discard_at_once_after_a_cap_expiry_starts_no_drain_rule and test_discard_at_once_after_a_drain_expiry_starts_no_cap_rule
      - each test with ``segmenter.expire()`` called after its discard at once, as the plane-change test did before commit cc7e362
      - ``assert read_xoff_word(planes, 0x0) == 0x00`` failed with 64 (0x40), and ``assert not planes.discarding[3]`` failed. Both pass as committed

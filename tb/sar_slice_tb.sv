@@ -3202,6 +3202,91 @@ module sar_slice_tb;
       at_once_starts_no_cap_rule();
     endtask
 
+    // XOFF holds two cells of the plane's own context there, below the cap, and context plane + 4 moves to the next
+    // plane. Below the cap only the drain rule can discard the moved context's packets at once after its expiry.
+    task drain_expiry_on_plane(int plane);
+      int held = plane;
+      int moved = plane + 4;
+      int target = (plane + 1) % 4;
+      int limit = 200;
+      logic [3:0] mask = 4'(1 << plane);
+      Frame frame;
+      int plane_before[4];
+      int whole_before;
+      logic [31:0] state[$];
+      longint cycles;
+
+      // two cells held on the plane
+      write_register(R_DISCARD, 32'(limit));
+      cell_wait(1);
+      cell_xoff_next = mask;
+      cell_wait(10);
+      foreach (plane_before[p]) plane_before[p] = plane_cells[p];
+      whole_before = discarded_whole;
+      send_frame(held, 120);
+      while (pkt_in_queue.size() > 0) core_wait(10);
+      core_wait(100);
+      read_discard_state(state);
+      if (state[0] !== xoff_word(mask, 4'b0000) || state[1] !== 32'h0100_00FE)
+        fail($sformatf("plane %0d held at 2 cells: xoff %08h free %08h, expected %08h and 010000fe", plane, state[0], state[1], xoff_word(mask, 4'b0000)));
+
+      // the moved context waits for the plane to empty, and expires
+      write_register(R_PLANE + 16'(4 * moved), 32'(target));
+      tx_discard_plane[plane] = 1;
+      frame = queue_frame(moved, 120);
+      wait_taken(frame);
+      cycles = frame.end_cycle - frame.sop_cycle;
+      $display("FIGURE plane%0d_drain_expired_cycles %0d", plane, cycles);
+      if (cycles <= limit)
+        fail($sformatf("packet of context %0d waiting to leave plane %0d taken %0d core cycles after its sop, before the discard limit of %0d",
+                       moved, plane, cycles, limit));
+      check_discard_state(state, xoff_word(mask, mask), 32'h0100_00FE, 1, 0, 0, 1, 7,
+                          $sformatf("with plane %0d below its cap and not empty after the drain expiry of context %0d", plane, moved));
+      read_discard_state(state);
+
+      // the next packet is discarded at once
+      frame = queue_frame(moved, 120);
+      wait_taken(frame);
+      cycles = frame.end_cycle - frame.sop_cycle;
+      $display("FIGURE plane%0d_drain_at_once_cycles %0d", plane, cycles);
+      if (cycles > AT_ONCE_CYCLES)
+        fail($sformatf("packet of context %0d waiting to leave plane %0d after a drain expiry there held pkt_in for %0d core cycles from its sop, expected a discard at once within %0d",
+                       moved, plane, cycles, AT_ONCE_CYCLES));
+      check_discard_state(state, xoff_word(mask, mask), 32'h0100_00FE, 1, 0, 0, 1, 7,
+                          $sformatf("after the next packet of context %0d on plane %0d", moved, plane));
+
+      // the plane drains, its bit clears, and the moved context takes its new plane
+      cell_wait(1);
+      cell_xoff_next = 4'b0000;
+      wait_plane_cells(plane, plane_before[plane] + 2, "after the release");
+      tx_discard_plane[plane] = 0;
+      check_register(R_XOFF, 32'd0, $sformatf("xoff status after plane %0d drained", plane));
+      ctx_plane_model[moved] = target;
+      send_frame(moved, 120);
+      drain();
+      if (plane_cells[target] - plane_before[target] != 2)
+        fail($sformatf("%0d cells of context %0d on plane %0d after plane %0d drained, expected 2", plane_cells[target] - plane_before[target], moved, target, plane));
+      if (discarded_whole - whole_before != 2)
+        fail($sformatf("%0d packets discarded whole on plane %0d, expected two of context %0d", discarded_whole - whole_before, plane, moved));
+
+      // back to the plane it had after reset
+      write_register(R_PLANE + 16'(4 * moved), 32'(plane));
+      ctx_plane_model[moved] = plane;
+      plane_before[plane] = plane_cells[plane];
+      send_frame(moved, 64);
+      drain();
+      if (plane_cells[plane] - plane_before[plane] != 1)
+        fail($sformatf("%0d cells of context %0d on plane %0d after its move back, expected 1", plane_cells[plane] - plane_before[plane], moved, plane));
+      write_register(R_DISCARD, 32'd1024);
+      check_free_slots();
+    endtask
+
+    // a drain expiry on each plane in turn
+    task run_drain_rule_planes();
+      tx_consecutive_mode = 1;
+      for (int p = 0; p < 4; p++) drain_expiry_on_plane(p);
+    endtask
+
     // The cell side may stop inside a cell for good, so the reset handshake must not wait for cell_in.
     int reset_ready_most = 0;
 
@@ -3720,6 +3805,7 @@ module sar_slice_tb;
           "xoff_plane_move": bench.run_xoff_plane_move();
           "plane_move_discarding": bench.run_plane_move_discarding();
           "discard_rule_start": bench.run_discard_rule_start();
+          "drain_rule_planes": bench.run_drain_rule_planes();
           "core_reset_partial_cell": bench.run_core_reset_partial_cell();
           "config_cut": bench.run_config_cut();
           default: fail($sformatf("unknown test %s", current_test));
