@@ -17,12 +17,26 @@ sar_slice,bench_no_slot_drops,9
 sar_slice,bench_packets_delivered,146
 sar_slice,bench_packets_sent,18
 sar_slice,bench_packets_skipped,2
+sar_slice,bench_plane0_drain_at_once_cycles,8
+sar_slice,bench_plane0_drain_expired_cycles,209
+sar_slice,bench_plane1_drain_at_once_cycles,8
+sar_slice,bench_plane1_drain_expired_cycles,209
+sar_slice,bench_plane2_drain_at_once_cycles,8
+sar_slice,bench_plane2_drain_expired_cycles,209
+sar_slice,bench_plane3_drain_at_once_cycles,8
+sar_slice,bench_plane3_drain_expired_cycles,209
 sar_slice,bench_plane_move_full_first_cycles,8
 sar_slice,bench_plane_move_full_rate,1
 sar_slice,bench_plane_move_one_cell_first_cycles,1033
 sar_slice,bench_plane_move_one_cell_rate,1
 sar_slice,bench_plane_move_to_held_first_cycles,8
 sar_slice,bench_plane_move_to_held_rate,1
+sar_slice,bench_plane_three_at_once_cycles,8
+sar_slice,bench_plane_three_cap_wait_cycles,1009
+sar_slice,bench_plane_three_drain_expired_cycles,1009
+sar_slice,bench_plane_two_at_once_cycles,8
+sar_slice,bench_plane_two_expired_cycles,2009
+sar_slice,bench_plane_two_wait_cycles,243
 sar_slice,bench_reset_ready_cycles,20
 sar_slice,bench_rx_free_wait_cycles,22
 sar_slice,bench_rx_free_with_chains,16
@@ -39,19 +53,19 @@ sar_slice,bench_tx_vector_cells,205
 sar_slice,bench_tx_vector_packets,11
 sar_slice,bench_window_cycles,15001
 sar_slice,bench_xoff_busy,1
-sar_slice,cell_area_um2,14472.9
+sar_slice,cell_area_um2,14504.8
 sar_slice,core_area_um2,45771.1
 sar_slice,die_area_um2,46818
 sar_slice,excepted_endpoints,1340
 sar_slice,exceptions,8
-sar_slice,hold_slack_ns,0.0016
+sar_slice,hold_slack_ns,0.003033
 sar_slice,max_delays_ns,0.9
 sar_slice,period_ns,0.943
-sar_slice,power_mw,118.338
-sar_slice,setup_slack_ns,0.006696
-sar_slice,synth_cells,70314
+sar_slice,power_mw,119.363
+sar_slice,setup_slack_ns,0.005067
+sar_slice,synth_cells,70167
 sar_slice,timed_endpoints,84616
-sar_slice,wire_length_um,848605
+sar_slice,wire_length_um,856502
 sar_slice_eco,bench_admission_drops,50
 sar_slice_eco,bench_beats_taken_after_stray,4
 sar_slice_eco,bench_beats_taken_while_held,4
