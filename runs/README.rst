@@ -222,3 +222,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0
      - 26,411 (58.3%)
+   * - `22 <r22_release_1_1_1.rst>`_
+     - 8a4ce7a
+     - release 1.1.1 by the whole flow from an empty folder, with the segmenter repair that lets only a wait past the discard limit start a plane's discard rules, and the sign-off with --record: SIGNOFF PASS (28 passed), own checks all pass but the clock check, which fails at SS on core insertion 355.9 ps (skew 75.8 ps)
+     - +5.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 26,443 (58.4%)
