@@ -146,6 +146,8 @@ A packet is a sequence of 128-bit beats from a sop beat to an eop beat. Every be
 
 pkt_in_ready is low while either domain is in reset or while the reset handshake holds the core side, so no beat is taken then. A beat without sop outside a packet is dropped at the input and takes no buffer space. A data packet shorter than 9 bytes is discarded and counted as a discarded packet.
 
+Intake rate: when no beat has been offered on pkt_in for 100 core cycles and the other ports are idle, the slice takes a data packet of up to 32 beats (512 bytes) at one beat per core cycle, so pkt_in_ready stays high from the packet's sop to its eop and the eop beat is taken n - 1 cycles after the sop beat of an n-beat packet. This holds for a packet with a context below 16, TX enabled and its plane below its cap. A longer packet can be held for single cycles: in simulation of this RTL with the other ports idle, packets of up to 49 beats were taken without a pause and packets of 50 beats or more were held at least once.
+
 Cells
 -----
 
