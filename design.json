@@ -76,7 +76,7 @@
       "+test=rx_admission",
       "+test=xoff,xoff_plane_move,plane_move_discarding,discard_rule_start,drain_rule_planes",
       "+test=config",
-      "+test=backpressure",
+      "+test=backpressure,idle_intake",
       "+test=tx_errors,config_cut",
       "+test=plane_discard"
     ],

@@ -3287,6 +3287,104 @@ module sar_slice_tb;
       for (int p = 0; p < 4; p++) drain_expiry_on_plane(p);
     endtask
 
+    // waits until every expected cell has left, then holds every port idle
+    task idle_ports(int cycles, string name);
+      realtime start = $realtime;
+      while ((pkt_in_queue.size() > 0 || pending_tx(0) > 0) && $realtime - start < 10000.0) core_wait(1);
+      if (pkt_in_queue.size() > 0 || pending_tx(0) > 0)
+        fail($sformatf("%0d expected cells not out on cell_out 10000 ns after %s", pending_tx(0), name));
+      core_wait(cycles);
+    endtask
+
+    // One data packet at a time, for every length of 2 to 32 beats, into a slice idle for 100 core cycles. The
+    // packet follows the cells of the one before, a short packet or one of a context out of range that the
+    // segmenter dropped, or a change of its context's plane.
+    task run_idle_intake();
+      int idle_cycles = 100;
+      int checked[7] = '{C_DATA_IN, C_CELLS_QUEUED, C_PACKETS_QUEUED, C_DISCARDED, C_DROP_BEATS, C_TX_BAD_CONTEXT, C_CELLS_SENT};
+      int added[COUNTERS];
+      logic [31:0] start_value[COUNTERS];
+      int cells_start = cells_out;
+      int packets = 0;
+      int longest_beats = 0;
+      longint worst_cycles = 0;
+      longint worst_extra = 0;
+
+      read_counters();
+      foreach (added[k]) begin
+        added[k] = 0;
+        start_value[k] = counter_value[k];
+      end
+
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int beats = 2; beats <= 32; beats++) begin
+          int context_id = (5 * beats + 3 * pass) % CONTEXTS;
+          int length = 16 * (beats - 1) + 1 + ((beats - 2) / 2 + 5 * pass) % 16;
+          int cells = (length - 8 + PAYLOAD - 1) / PAYLOAD;
+          string preceding;
+          Frame frame;
+          longint cycles;
+
+          // what precedes the idle gap, itself on an idle slice
+          preceding = "the cells of the packet before";
+          if (pass > 0) idle_ports(idle_cycles, preceding);
+          if (pass == 1) begin
+            int short_length = 1 + beats % 8;
+            void'(queue_frame(context_id, short_length));
+            added[C_DATA_IN]++;
+            added[C_DISCARDED]++;
+            added[C_DROP_BEATS]++;
+            preceding = $sformatf("a %0d-byte packet dropped as short", short_length);
+          end else if (pass == 2) begin
+            int dropped_context = CONTEXTS + (7 * beats) % (64 - CONTEXTS);
+            int dropped_length = beats % 4 == 0 ? 9 + beats % 8 : 9 + (37 * beats) % 504;
+            void'(queue_frame(dropped_context, dropped_length));
+            added[C_DATA_IN]++;
+            added[C_TX_BAD_CONTEXT]++;
+            preceding = $sformatf("a packet of context %0d (%0d bytes) dropped whole", dropped_context, dropped_length);
+          end else if (pass == 3) begin
+            int plane = (ctx_plane_model[context_id] + 1 + beats % 3) % 4;
+            write_register(R_PLANE + 16'(4 * context_id), 32'(plane));
+            ctx_plane_model[context_id] = plane;
+            preceding = $sformatf("a move of its context to plane %0d", plane);
+          end
+          idle_ports(idle_cycles, preceding);
+
+          frame = queue_frame(context_id, length);
+          wait_taken(frame);
+          cycles = frame.end_cycle - frame.sop_cycle;
+          if (cycles != beats - 1)
+            fail($sformatf("packet of context %0d on plane %0d, %0d bytes in %0d beats, offered %0d idle core cycles after %s, had its eop taken %0d core cycles after its sop, expected %0d",
+                           context_id, ctx_plane_model[context_id], length, beats, idle_cycles, preceding, cycles, beats - 1));
+          else if (beats > longest_beats)
+            longest_beats = beats;
+          if (cycles > worst_cycles) worst_cycles = cycles;
+          if (cycles - (beats - 1) > worst_extra) worst_extra = cycles - (beats - 1);
+          packets++;
+          added[C_DATA_IN]++;
+          added[C_PACKETS_QUEUED]++;
+          added[C_CELLS_QUEUED] += cells;
+          added[C_CELLS_SENT] += cells;
+        end
+      end
+      drain();
+
+      $display("FIGURE idle_intake_packets %0d", packets);
+      $display("FIGURE idle_intake_longest_beats %0d", longest_beats);
+      $display("FIGURE idle_intake_worst_cycles %0d", worst_cycles);
+      $display("FIGURE idle_intake_extra_cycles %0d", worst_extra);
+      $display("FIGURE idle_intake_cells %0d", cells_out - cells_start);
+
+      // the dropped packets are counted as such
+      read_counters();
+      foreach (checked[i]) begin
+        int k = checked[i];
+        if (counter_value[k] - start_value[k] != 32'(added[k]))
+          fail($sformatf("counter %0d rose by %0d over the idle intake run, expected %0d", k, counter_value[k] - start_value[k], added[k]));
+      end
+      check_free_slots();
+    endtask
+
     // The cell side may stop inside a cell for good, so the reset handshake must not wait for cell_in.
     int reset_ready_most = 0;
 
@@ -3806,6 +3904,7 @@ module sar_slice_tb;
           "plane_move_discarding": bench.run_plane_move_discarding();
           "discard_rule_start": bench.run_discard_rule_start();
           "drain_rule_planes": bench.run_drain_rule_planes();
+          "idle_intake": bench.run_idle_intake();
           "core_reset_partial_cell": bench.run_core_reset_partial_cell();
           "config_cut": bench.run_config_cut();
           default: fail($sformatf("unknown test %s", current_test));
