@@ -49,6 +49,9 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - bench run drain_rule_planes
      - the segmenter with plane 1's drain flag never set (``&& p != 1`` added to the set condition of ``drain_expired`` in ``rtl/segmenter.sv``, as in the sign-off command's mutant that holds that plane's compare at 0), and in a second run plane 2's
      - ``register 0010 reads 00000002 with plane 1 below its cap and not empty after the drain expiry of context 5, expected 00000022`` and ``packet of context 5 waiting to leave plane 1 after a drain expiry there held pkt_in for 209 core cycles from its sop, expected a discard at once within 50``; for plane 2 ``register 0010 reads 00000004 ... expected 00000044`` and the same wait of 209 cycles for context 6. Planes 0 and 3 fail the same way when theirs is left out. It passes on the RTL as committed, where the second packet of the moved context is taken 8 core cycles after its sop on every plane
+   * - bench run idle_intake
+     - the segmenter with the discard condition of its idle state inverted (``end else if (!(start && !head_eop)) begin`` for ``end else if (start && !head_eop) begin`` in ``rtl/segmenter.sv``), so an idle segmenter waits in its discard state and starts a packet one cycle late
+     - ``packet of context 9 on plane 1, 66 bytes in 5 beats, offered 100 idle core cycles after the cells of the packet before, had its eop taken 5 core cycles after its sop, expected 4``, and the same one cycle over for every packet of 5 to 32 beats, 112 mismatches (``FIGURE idle_intake_longest_beats 4``). Packets that follow a dropped packet fail alike, as a copy that prints every mismatch showed (``... after a 6-byte packet dropped as short, had its eop taken 5 core cycles after its sop, expected 4`` and ``... after a packet of context 51 (194 bytes) dropped whole, had its eop taken 5 core cycles after its sop, expected 4``). It passes on the RTL as committed, where all 124 packets are taken at one beat per core cycle, up to 32 beats with the eop 31 cycles after the sop
    * - the reference model's test_discard_at_once_after_a_cap_expiry_starts_no_drain_rule and test_discard_at_once_after_a_drain_expiry_starts_no_cap_rule
      - each test with ``segmenter.expire()`` called after its discard at once, as the plane-change test did before commit cc7e362
      - ``assert read_xoff_word(planes, 0x0) == 0x00`` failed with 64 (0x40), and ``assert not planes.discarding[3]`` failed. Both pass as committed
