@@ -47,7 +47,7 @@ Units
      - function
    * - packet_input
      - core
-     - skid register on pkt_in, tag decode, configuration packets to the configuration unit
+     - skid register on pkt_in, tag decode, configuration packets to the configuration unit once the segmenter's input register is empty
    * - segmenter
      - core
      - cuts packets into cells, header, per-context TX sequence and plane, CRC, discard limit and closing cells, writes cells to the TX half

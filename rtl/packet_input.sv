@@ -19,6 +19,7 @@ module packet_input
   output logic                 seg_close,
   output logic                 seg_eop,
   output logic [3:0]           seg_bytes,
+  input  logic                 seg_empty,
 
   output logic                 cfg_valid,
   input  logic                 cfg_ready,
@@ -72,9 +73,11 @@ module packet_input
   // a configuration sop that cuts an open data packet is first shown to the segmenter as a close beat
   assign close_data = head_sop && head_data[TAG_TYPE] && in_packet && !to_config;
 
+  // A configuration packet waits until the segmenter's input register is empty, so that every data packet taken
+  // before it has started and read TX enable and its context's plane before the packet's writes land.
   assign seg_valid = head_valid && !stray && (!route_config || close_data);
-  assign cfg_valid = head_valid && !stray && route_config && !close_data;
-  assign head_ready = stray || (!close_data && (route_config ? cfg_ready : seg_ready));
+  assign cfg_valid = head_valid && !stray && route_config && !close_data && seg_empty;
+  assign head_ready = stray || (!close_data && (route_config ? cfg_ready && seg_empty : seg_ready));
   assign seg_close = close_data;
 
   assign seg_data = head_data;

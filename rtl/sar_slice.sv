@@ -64,6 +64,7 @@ module sar_slice
   logic         seg_close;
   logic         seg_eop;
   logic [3:0]   seg_bytes;
+  logic         seg_empty;
   logic         cfg_valid;
   logic         cfg_ready;
   logic [127:0] cfg_data;
@@ -198,6 +199,7 @@ module sar_slice
     .seg_close     (seg_close),
     .seg_eop       (seg_eop),
     .seg_bytes     (seg_bytes),
+    .seg_empty     (seg_empty),
     .cfg_valid     (cfg_valid),
     .cfg_ready     (cfg_ready),
     .cfg_data      (cfg_data),
@@ -218,6 +220,7 @@ module sar_slice
     .seg_close         (seg_close),
     .seg_eop           (seg_eop),
     .seg_bytes         (seg_bytes),
+    .seg_empty         (seg_empty),
     .tx_slot_valid     (tx_slot_valid),
     .tx_slot           (tx_slot),
     .tx_slot_take      (tx_slot_take),

@@ -12,6 +12,7 @@ module segmenter
   input  logic                        seg_close,
   input  logic                        seg_eop,
   input  logic [3:0]                  seg_bytes,
+  output logic                        seg_empty,
 
   input  logic                        tx_slot_valid,
   input  logic [IDX_W-1:0]            tx_slot,
@@ -78,6 +79,9 @@ module segmenter
   );
 
   assign head_upper = head_size > 5'd8;
+
+  // the spare entry is only ever full behind a full output entry
+  assign seg_empty = !head_valid;
 
   // plane status
   logic [PLANES-1:0] plane_below_cap;

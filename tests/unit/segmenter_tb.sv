@@ -28,6 +28,7 @@ module segmenter_tb;
   logic         seg_close;
   logic         seg_eop;
   logic [3:0]   seg_bytes;
+  logic         seg_empty;
   logic         cfg_valid;
   logic         cfg_ready = 1'b1;
   logic [127:0] cfg_data;
@@ -70,6 +71,7 @@ module segmenter_tb;
     .seg_close    (seg_close),
     .seg_eop      (seg_eop),
     .seg_bytes    (seg_bytes),
+    .seg_empty    (seg_empty),
     .cfg_valid    (cfg_valid),
     .cfg_ready    (cfg_ready),
     .cfg_data     (cfg_data),
@@ -90,6 +92,7 @@ module segmenter_tb;
     .seg_close         (seg_close),
     .seg_eop           (seg_eop),
     .seg_bytes         (seg_bytes),
+    .seg_empty         (seg_empty),
     .tx_slot_valid     (tx_slot_valid),
     .tx_slot           (tx_slot),
     .tx_slot_take      (tx_slot_take),
