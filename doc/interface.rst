@@ -146,7 +146,7 @@ A packet is a sequence of 128-bit beats from a sop beat to an eop beat. Every be
 
 pkt_in_ready is low while either domain is in reset or while the reset handshake holds the core side, so no beat is taken then. A beat without sop outside a packet is dropped at the input and takes no buffer space. A data packet shorter than 9 bytes is discarded and counted as a discarded packet.
 
-Intake rate: when no beat has been offered on pkt_in for 100 core cycles and the other ports are idle, the slice takes a data packet of up to 32 beats (512 bytes) at one beat per core cycle, so pkt_in_ready stays high from the packet's sop to its eop and the eop beat is taken n - 1 cycles after the sop beat of an n-beat packet. This holds for a packet with a context below 16, TX enabled and its plane below its cap. A longer packet can be held for single cycles: in simulation of this RTL with the other ports idle, packets of up to 49 beats were taken without a pause and packets of 50 beats or more were held at least once.
+Intake rate: when no beat has been offered on pkt_in for 100 core cycles and the other ports are idle, the slice takes a data packet of up to 32 beats (512 bytes) at one beat per core cycle, so pkt_in_ready stays high from the packet's sop to its eop and the eop beat is taken n - 1 cycles after the sop beat of an n-beat packet. This holds for a packet with a context below 16, TX enabled and its plane below its cap. A longer packet can be held for single cycles.
 
 Cells
 -----
@@ -216,7 +216,7 @@ Special cases on transmit:
 Reassembly
 ~~~~~~~~~~
 
-Each received cell is checked in this order. A cell whose sop comes in beats 1 to 3 is a runt and is dropped without touching a context. A cell with a bad CRC is dropped without touching a context. With RX enable 0, every other cell is dropped and counted in counter 23 at this point, and no context changes. Contexts keep their state, and their timeouts run. A cell whose context is 16 or more is dropped. A malformed cell (length 0 or over 56, a length other than 56 without last, or abort without last) drops its context's packet. The remaining cells follow the context state table.
+Each received cell is checked in this order. A cell whose sop comes in beats 1 to 3 is a runt and is dropped without touching a context. A runt takes the reassembler four core cycles, as a whole cell does, so a run of runts on a full-rate cell_in fills the RX FIFO. From seven runts of one beat in a row (nine of two beats, fourteen of three), whole cells that follow the runts are dropped at admission and counted in register 0x0018. A cell with a bad CRC is dropped without touching a context. With RX enable 0, every other cell is dropped and counted in counter 23 at this point, and no context changes. Contexts keep their state, and their timeouts run. A cell whose context is 16 or more is dropped. A malformed cell (length 0 or over 56, a length other than 56 without last, or abort without last) drops its context's packet. The remaining cells follow the context state table.
 
 .. list-table:: Context states
    :header-rows: 1
