@@ -216,7 +216,7 @@ Special cases on transmit:
 Reassembly
 ~~~~~~~~~~
 
-Each received cell is checked in this order. A cell whose sop comes in beats 1 to 3 is a runt and is dropped without touching a context. A runt takes the reassembler four core cycles, as a whole cell does, so a run of runts on a full-rate cell_in fills the RX FIFO. From seven runts of one beat in a row (nine of two beats, fourteen of three), whole cells that follow the runts are dropped at admission and counted in register 0x0018. A cell with a bad CRC is dropped without touching a context. With RX enable 0, every other cell is dropped and counted in counter 23 at this point, and no context changes. Contexts keep their state, and their timeouts run. A cell whose context is 16 or more is dropped. A malformed cell (length 0 or over 56, a length other than 56 without last, or abort without last) drops its context's packet. The remaining cells follow the context state table.
+Each received cell is checked in this order. A cell whose sop comes in beats 1 to 3 is a runt and is dropped without touching a context. A runt takes the reassembler four core cycles, as a whole cell does, so a run of runts on a full-rate cell_in fills the RX FIFO. From seven runts of one beat in a row (nine of two beats, fourteen or fifteen of three), whole cells that follow the runts are dropped at admission and counted in register 0x0018. A cell with a bad CRC is dropped without touching a context. With RX enable 0, every other cell is dropped and counted in counter 23 at this point, and no context changes. Contexts keep their state, and their timeouts run. A cell whose context is 16 or more is dropped. A malformed cell (length 0 or over 56, a length other than 56 without last, or abort without last) drops its context's packet. The remaining cells follow the context state table.
 
 .. list-table:: Context states
    :header-rows: 1

@@ -4,7 +4,7 @@ Interface figures from simulation
 Two figures of the interface come from simulation of the bench with a probe run added, rather than from a bench
 run that checks them. ``runs/interface_figures.patch`` adds the probe runs ``intake_probe`` and ``runt_probe`` to
 ``tb/sar_slice_tb.sv``. It applies to the testbench at commit 04748fd and was run there, on that commit's RTL, with
-``tb/run_bench.sh +test=intake_probe +limit_ns=20000000`` and ``tb/run_bench.sh +test=runt_probe +limit_ns=20000000``.
+``tb/run_bench.sh +test=intake_probe +limit_ns=20000000`` and ``tb/run_bench.sh +test=runt_probe +limit_ns=50000000``.
 The patch is not part of the build or of CI.
 
 Intake of an idle slice
@@ -25,8 +25,7 @@ Runts at the RX FIFO
 
 ``runt_probe`` sends whole one-cell packets at one beat per cell_clk cycle, then a run of runts of one, two or three
 beats each (a sop beat, the rest of the runt, and the next sop in the following cycle), then 20 whole cells, and
-reads register 0x0018 before and after. Each case ran after 20, 21, 22 and 23 whole cells, and all four gave the
-same count:
+reads register 0x0018 before and after. Each case ran after 1 to 23 whole cells, and all 23 gave the same count:
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +42,9 @@ same count:
    * - 3 beats
      - 11 to 13, 14, 15
      - 0, 1, 1
+
+An earlier form of the probe that began with the three-beat runts right after reset had 14 runts after one whole
+cell drop no cell, so the interface gives fourteen or fifteen for three-beat runts.
 
 The bench's RX model does not know which whole cell the RX FIFO dropped, so the probe run ends with mismatches
 for the packets that never left; the counts above are read from the register and are not checked by the bench.
