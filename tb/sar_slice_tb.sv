@@ -784,13 +784,10 @@ module sar_slice_tb;
       end
     endfunction
 
-    task config_packet(command_t commands[$], output response_t results[$], input int extra_bytes = 0);
+    function Frame config_frame(command_t commands[$], int extra_bytes = 0);
       Frame frame;
-      Frame response;
       int dest = $urandom_range(4095);
       int context_id = $urandom_range(63);
-      int expected;
-      realtime start;
       frame = make_frame(1, dest, context_id, 8 + 8 * commands.size() + extra_bytes);
       frame.bytes[5] = 8'($urandom);
       frame.bytes[7] = 8'($urandom);
@@ -798,7 +795,20 @@ module sar_slice_tb;
         logic [63:0] word = {commands[i].data, 8'h00, commands[i].opcode, commands[i].address};
         for (int k = 0; k < 8; k++) frame.bytes[8 + 8 * i + k] = word[8*k +: 8];
       end
+      return frame;
+    endfunction
+
+    task config_packet(command_t commands[$], output response_t results[$], input int extra_bytes = 0);
+      Frame frame = config_frame(commands, extra_bytes);
       pkt_in_queue.push_back(frame);
+      config_response(frame, commands, results);
+    endtask
+
+    // takes the next response and checks it against the request
+    task config_response(Frame frame, command_t commands[$], output response_t results[$]);
+      Frame response;
+      int expected;
+      realtime start;
       start = $realtime;
       while (responses.size() == 0) begin
         core_wait(1);
