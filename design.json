@@ -77,7 +77,7 @@
       "+test=xoff,xoff_plane_move,plane_move_discarding,discard_rule_start,drain_rule_planes",
       "+test=config",
       "+test=backpressure,idle_intake",
-      "+test=tx_errors,config_cut",
+      "+test=tx_errors,config_cut,config_order",
       "+test=plane_discard"
     ],
     "timescale": "1ns/1ps"

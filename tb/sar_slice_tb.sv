@@ -3562,6 +3562,158 @@ module sar_slice_tb;
       check_free_slots();
     endtask
 
+    // Packet A of context 6 leaves a cell waiting for a place on plane 2, which XOFF holds at its cap. B of
+    // context 5 follows in the next core cycle, and a short B then waits whole in the segmenter's input register
+    // while the configuration packet C behind it is taken. B's sop came first, so it must meet TX enable and
+    // its plane register as they were before C's write.
+    int order_cases = 0;
+    int order_held_responses = 0;
+    longint order_release_most = 0;
+
+    task order_case(int b_length, bit a_ends, bit plane_write, int hold_cycles);
+      Frame a;
+      Frame b;
+      Frame c;
+      Frame last;
+      command_t commands[$];
+      response_t results[$];
+      logic [15:0] addresses[$];
+      logic [31:0] values[$];
+      int counters[7] = '{C_DATA_IN, C_CELLS_QUEUED, C_PACKETS_QUEUED, C_CUT_SHORT, C_DISCARDED, C_TX_DISABLED, C_CELLS_SENT};
+      int plane_before[4];
+      int queued = a_ends ? 61 : 62;
+      longint released;
+      longint answered = -1;
+      string a_text = "cut after 5 beats";
+      string c_text = "TX enable 0";
+      string what;
+      foreach (plane_before[p]) plane_before[p] = plane_cells[p];
+
+      // plane 2 held with 62 cells of context 6, or 61 when A ends
+      cell_wait(1);
+      cell_xoff_next = 4'b0100;
+      cell_wait(10);
+      for (int k = 0; k < 6; k++) send_frame(6, 8 + 10 * PAYLOAD);
+      last = queue_frame(6, 8 + (queued - 60) * PAYLOAD);
+      wait_taken(last);
+      core_wait(50);
+
+      // A, B and C back to back
+      a = make_frame(0, $urandom_range(4095), 6, a_ends ? 121 + b_length % 8 : 400);
+      if (!a_ends) a.cut_beats = 5;
+      b = make_frame(0, $urandom_range(4095), 5, b_length);
+      if (plane_write) commands.push_back('{R_PLANE + 16'(4 * 5), 8'h02, 32'd3});
+      else commands.push_back('{R_CONTROL, 8'h02, 32'h0000_00F2});
+      c = config_frame(commands);
+      pkt_in_queue.push_back(a);
+      pkt_in_queue.push_back(b);
+      pkt_in_queue.push_back(c);
+      if (a_ends) a_text = $sformatf("of %0d bytes with its last cell waiting", a.length());
+      if (plane_write) c_text = "plane 3 for context 5";
+      what = $sformatf("B of %0d bytes behind A %s, then C writing %s", b_length, a_text, c_text);
+
+      // plane 2 stays held for hold_cycles after A's last beat
+      wait_taken(a);
+      while (core_cycles - a.end_cycle < hold_cycles) begin
+        if (answered < 0 && responses.size() > 0) answered = core_cycles;
+        core_wait(1);
+      end
+      if (b.sop_cycle != a.end_cycle + 1)
+        fail($sformatf("%s: B's sop taken %0d core cycles after A's last beat, expected 1", what, b.sop_cycle - a.end_cycle));
+      if (b_length <= 32 && c.sop_cycle != b.end_cycle + 1)
+        fail($sformatf("%s: C's sop taken %0d core cycles after B's last beat, expected 1", what, c.sop_cycle - b.end_cycle));
+      if (plane_cells[2] != plane_before[2])
+        fail($sformatf("%s: %0d cells left plane 2 while XOFF held it", what, plane_cells[2] - plane_before[2]));
+      cell_wait(1);
+      cell_xoff_next = 4'b0000;
+      released = core_cycles;
+
+      // C's response
+      while (answered < 0 && core_cycles - released < 2000) begin
+        if (responses.size() > 0) answered = core_cycles;
+        else core_wait(1);
+      end
+      config_response(c, commands, results);
+      if (answered < 0) answered = core_cycles;
+      if (results.size() != 1 || results[0].status != 8'h82 || results[0].data != commands[0].data)
+        fail($sformatf("%s: C's write not acknowledged", what));
+      if (answered < released) order_held_responses++;
+      else if (answered - released > order_release_most) order_release_most = answered - released;
+      if (answered - released > 200)
+        fail($sformatf("%s: C's response left %0d core cycles after plane 2 was released, expected within 200", what, answered - released));
+
+      // B has started once A's last cell is out, and only then is the register set back
+      while (tx_expect[6].size() > 0 && core_cycles - released < 3000) core_wait(4);
+      if (plane_write) begin
+        ctx_plane_model[5] = 3;
+        write_register(R_PLANE + 16'(4 * 5), 32'd1);
+        ctx_plane_model[5] = 1;
+      end else begin
+        tx_enable_model = 0;
+        write_register(R_CONTROL, 32'h0000_00F3);
+        tx_enable_model = 1;
+      end
+
+      // every cell checked by the TX model
+      while (pending_tx(0) > 0 && core_cycles - released < 3000) core_wait(4);
+      if (pending_tx(0) > 0)
+        fail($sformatf("%s: %0d expected cells not out on cell_out 3000 core cycles after plane 2 was released", what, pending_tx(0)));
+
+      // A cell that never left took no sequence number, and a counter that differs is taken as read, so that
+      // every case is judged on its own.
+      for (int k = 0; k < 64; k++) begin
+        tx_sequence[k] -= tx_expect[k].size();
+        tx_expect[k].delete();
+      end
+      core_wait(20);
+      if (plane_cells[2] - plane_before[2] != queued + a.cells)
+        fail($sformatf("%s: %0d cells on plane 2, expected %0d", what, plane_cells[2] - plane_before[2], queued + a.cells));
+      if (plane_cells[1] - plane_before[1] != b.cells)
+        fail($sformatf("%s: %0d cells on plane 1, expected B's %0d", what, plane_cells[1] - plane_before[1], b.cells));
+      if (plane_cells[0] != plane_before[0] || plane_cells[3] != plane_before[3])
+        fail($sformatf("%s: %0d cells on plane 0 and %0d on plane 3, expected none", what,
+                       plane_cells[0] - plane_before[0], plane_cells[3] - plane_before[3]));
+
+      // counters of the transmit side
+      expected_counter[C_CELLS_SENT] = cells_out - cells_out_base;
+      foreach (counters[k]) addresses.push_back(R_COUNTER + 16'(4 * counters[k]));
+      read_registers(addresses, values);
+      foreach (counters[k]) begin
+        if (values[k] !== 32'(expected_counter[counters[k]])) begin
+          fail($sformatf("%s: counter %0d reads %0d, expected %0d", what, counters[k], values[k], expected_counter[counters[k]]));
+          expected_counter[counters[k]] = int'(values[k]);
+        end
+      end
+      order_cases++;
+    endtask
+
+    task run_config_order();
+      int controls[4] = '{33, 48, 64, 200};
+      int frames_before = data_frames_accepted;
+      test_budget_ns = 400000;
+      write_register(R_DISCARD, 32'd4000);
+
+      // B of one or two beats, and longer ones that C cannot pass at the input
+      for (int length = 9; length <= 32; length++) begin
+        for (int variant = 0; variant < 4; variant++) order_case(length, variant[1], variant[0], 150 + (37 * order_cases) % 251);
+      end
+      foreach (controls[i]) begin
+        for (int variant = 0; variant < 4; variant++) order_case(controls[i], variant[1], variant[0], 150 + (37 * order_cases) % 251);
+      end
+
+      $display("FIGURE config_order_cases %0d", order_cases);
+      $display("FIGURE config_order_packets %0d", data_frames_accepted - frames_before);
+      $display("FIGURE config_order_cells %0d", cells_out - cells_out_base);
+      $display("FIGURE config_order_responses_while_held %0d", order_held_responses);
+      $display("FIGURE config_order_response_after_release_most %0d", order_release_most);
+      write_register(R_DISCARD, 32'd1024);
+      know_counters('{C_DATA_IN, C_CELLS_QUEUED, C_PACKETS_QUEUED, C_OVERSIZE, C_CUT_SHORT, C_DISCARDED, C_TX_BAD_CONTEXT, C_TX_DISABLED});
+      expected_counter[C_CELLS_SENT] = cells_out - cells_out_base;
+      counter_known[C_CELLS_SENT] = 1;
+      check_counters();
+      check_free_slots();
+    endtask
+
   endclass
 
   Bench bench = new();
@@ -3917,6 +4069,7 @@ module sar_slice_tb;
           "idle_intake": bench.run_idle_intake();
           "core_reset_partial_cell": bench.run_core_reset_partial_cell();
           "config_cut": bench.run_config_cut();
+          "config_order": bench.run_config_order();
           default: fail($sformatf("unknown test %s", current_test));
         endcase
       end
