@@ -52,6 +52,9 @@ Each check that the project writes was run once on a bad input and failed. The b
    * - bench run idle_intake
      - the segmenter with the discard condition of its idle state inverted (``end else if (!(start && !head_eop)) begin`` for ``end else if (start && !head_eop) begin`` in ``rtl/segmenter.sv``), so an idle segmenter waits in its discard state and starts a packet one cycle late
      - ``packet of context 9 on plane 1, 66 bytes in 5 beats, offered 100 idle core cycles after the cells of the packet before, had its eop taken 5 core cycles after its sop, expected 4``, and the same one cycle over for every packet of 5 to 32 beats, 112 mismatches (``FIGURE idle_intake_longest_beats 4``). Packets that follow a dropped packet fail alike, as a copy that prints every mismatch showed (``... after a 6-byte packet dropped as short, had its eop taken 5 core cycles after its sop, expected 4`` and ``... after a packet of context 51 (194 bytes) dropped whole, had its eop taken 5 core cycles after its sop, expected 4``). It passes on the RTL as committed, where all 124 packets are taken at one beat per core cycle, up to 32 beats with the eop 31 cycles after the sop
+   * - bench run config_order
+     - the packet input, segmenter and top before the repair that holds a configuration packet until the segmenter's input register is empty (``rtl/packet_input.sv``, ``rtl/segmenter.sv`` and ``rtl/sar_slice.sv`` of commit 1899a52). That RTL handed a configuration packet to the configuration unit while a short data packet taken before it still waited in the segmenter's input register
+     - ``B of 9 bytes behind A cut after 5 beats, then C writing TX enable 0: 1 expected cells not out on cell_out 3000 core cycles after plane 2 was released``, followed by ``counter 9 reads 1, expected 0``, and for the plane write ``cell_out ctx 5 dest 70d seq 0 first 1 last 1 abort 0 plane 3 len 1 differs in plane from expected ... plane 1 len 1``; 384 mismatches (``FIGURE errors 384``). A copy that prints every mismatch showed all 96 cases with B of 9 to 32 bytes failing (B dropped as TX-disabled, or sent on plane 3) and the 16 controls with B of 33 bytes or more passing, and every short-B response left while plane 2 was held (``FIGURE config_order_responses_while_held 96``). It passes on the repaired RTL with 112 cases, where no response leaves before plane 2 is released and the latest leaves 37 core cycles after
    * - the reference model's test_discard_at_once_after_a_cap_expiry_starts_no_drain_rule and test_discard_at_once_after_a_drain_expiry_starts_no_cap_rule
      - each test with ``segmenter.expire()`` called after its discard at once, as the plane-change test did before commit cc7e362
      - ``assert read_xoff_word(planes, 0x0) == 0x00`` failed with 64 (0x40), and ``assert not planes.discarding[3]`` failed. Both pass as committed
