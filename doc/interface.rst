@@ -284,7 +284,7 @@ A configuration packet has tag type 1 and carries up to eight commands of 8 byte
      - write data
      - read data, or the value written; 0 on error
 
-The response is one packet with tag type 1 (the other 63 tag bits copied from the request) and one 8-byte response per command, so its length is 8 + 8N bytes. A write returns the write data of its command as given, before any masking to the register's width. A configuration packet that holds only its tag gets a tag-only response and is not an error. Commands past the eighth and a trailing partial command are ignored, and such a packet is counted as a configuration error. An unknown address, a write to a read-only register and an unknown opcode each give status 0xC0. The response is built whole and leaves on pkt_out between two packets, ahead of the next data packet. Until the last beat of a response has been handed to the packet output, the slice takes at most two beats of the next configuration packet. It takes the rest once that hand-over is done, when up to two response beats may still wait for pkt_out, and only then runs the new packet's commands. A configuration packet cut by a new sop is ignored and gets no response. The configuration error counter counts only packets with more than eight commands or a trailing partial command.
+The response is one packet with tag type 1 (the other 63 tag bits copied from the request) and one 8-byte response per command, so its length is 8 + 8N bytes. A write returns the write data of its command as given, before any masking to the register's width. A configuration packet that holds only its tag gets a tag-only response and is not an error. Commands past the eighth and a trailing partial command are ignored, and such a packet is counted as a configuration error. An unknown address, a write to a read-only register and an unknown opcode each give status 0xC0. The response is built whole and leaves on pkt_out between two packets, ahead of the next data packet. Until the last beat of a response has been handed to the packet output, the slice takes at most two beats of the next configuration packet. It takes the rest once that hand-over is done, when up to two response beats may still wait for pkt_out, and only then runs the new packet's commands. A configuration packet also waits until every data packet taken before it has started, so its response can wait while such a packet waits for a place on a plane that XOFF holds. A configuration packet cut by a new sop is ignored and gets no response. The configuration error counter counts only packets with more than eight commands or a trailing partial command.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -444,7 +444,7 @@ Where requests meet
    * - pkt_out
      - a configuration response leaves between two packets, ahead of the next data packet; the order of a response and of packets released at the same time is otherwise free
    * - a configuration write and a packet in flight
-     - a plane register write takes effect as in Segmentation; control, timeout and discard limit take effect on the next cycle. A data packet that follows a configuration packet on pkt_in may meet the registers before or after that packet's writes, and the writes have all taken effect once the configuration response leaves.
+     - a plane register write takes effect as in Segmentation; control, timeout and discard limit take effect on the next cycle. A data packet taken on pkt_in before a configuration packet meets TX enable and its plane register as they were before that packet's writes, because a configuration packet's commands run only after every data packet taken before it has started. A data packet that follows a configuration packet on pkt_in may meet the registers before or after that packet's writes, and the writes have all taken effect once the configuration response leaves.
 
 Revisions
 ---------
