@@ -269,6 +269,17 @@ puts "ECO pass: [clock_skew_by_flavour 76 55 120] clock cells to a slower flavou
 puts "ECO pass: [lift_early_leaves 76 55 200] early leaves to a slower flavour for skew"
 puts "ECO pass: [setup_by_flavour 5 5 4] cells to a faster flavour for setup"
 puts "ECO pass: [hold_by_flavour 10 4] cells to a slower flavour for hold"
+
+# hold_by_flavour works on negative slack only, so it runs once more with the hold uncertainty of both clocks 5 ps
+# over constraints/common.sdc's 8 ps, to keep 5 ps of hold where a slower flavour can give it; run 23's first pass
+# left bank 7's write data at +2.99 ps at FF
+foreach clock {core_clk cell_clk} {
+  set_clock_uncertainty -hold 13 [get_clocks $clock]
+}
+puts "ECO pass: [hold_by_flavour 10 4] cells to a slower flavour for 5 ps of hold"
+foreach clock {core_clk cell_clk} {
+  set_clock_uncertainty -hold 8 [get_clocks $clock]
+}
 puts "ECO pass: [slew_by_flavour 5] drivers to a faster flavour for slew"
 
 set handle [open $flow_out/eco_pass_swaps.txt w]
