@@ -168,10 +168,10 @@ digests:
 	($(DIGEST_LIST)) > $(FLOW_DIR)/reports/digests.txt
 	cat $(FLOW_DIR)/reports/digests.txt
 
-# compares the list that make digests writes with a committed one (release 1.1.1's by default), line for line, and
+# compares the list that make digests writes with a committed one (release 1.1.2's by default), line for line, and
 # fails on any sum, file or line that differs; the dated SPEF's own line is left out on both sides, since it never
 # repeats, and its sum without the date is compared instead
-DIGESTS_REF ?= runs/r22_digests.txt
+DIGESTS_REF ?= runs/r23_digests.txt
 .PHONY: compare-digests
 compare-digests:
 	$(call need,$(DIGESTS_REF) $(addprefix $(FLOW_DIR)/,$(DIGEST_FILES)))
