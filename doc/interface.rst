@@ -458,3 +458,5 @@ Revision 1.0 of the interface differs in two registers. Its identification regis
 - a data packet cut by a configuration packet is closed only at the next data sop.
 
 Release 1.1, which has revision 1.1, differs from release 1.1.1 in one case. A packet discarded at once under one of the two rules of the row "plane after an expiry" starts the other rule for its plane. Packets that should wait for the old plane to empty after XOFF has ended are then discarded, and a packet of a context that stays on a plane at its cap is discarded without waiting for the discard limit.
+
+Releases 1.1 and 1.1.1 differ from release 1.1.2 in one more case. A data packet of up to 32 bytes taken on pkt_in just before a configuration packet, while the packet ahead of it waits for a place on a plane at its cap, can meet that configuration packet's writes of TX enable or of its plane register. It is then dropped as TX-disabled or sent on the new plane. Release 1.0.1 hands a configuration packet to the configuration unit in the same way.

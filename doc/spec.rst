@@ -257,9 +257,9 @@ core_clk enters at the northeast corner and must reach the packet-side flops at 
 - Lift. The balancing finds no late enough net within its reach for some branches at the west edge and for some memories. Once the trunk rule is set, the flow measures every core_clk sink on placement estimates at SS, sets a floor 60 ps below the latest arrival, and puts a BUFx2 delay buffer between each branch that has a sink below the floor and the net that feeds it, as long as that branch's latest sink stays 15 ps under the clock's latest; it repeats this up to five times. The 20 ps left of the 80 ps window are for the step from the estimates to routed wires: in run 19 each sink's routed arrival differed from its clock-stage estimate by -18.9 to +15.2 ps (1% and 99%: -15.1 and +11.3 ps).
 - Routing. The global route stage routes the clock nets first and alone, and the signal nets after them in an incremental window (below). The ECO pass's clock step then reads the skew on extracted parasitics at SS: while a clock's skew is over 76 ps, it moves the clock cells above the earliest sink to a slower threshold flavour, keeping the wires, as long as each swap lowers the skew, does not raise the latest arrival and leaves the net's slew at 55 ps or less. A second step then slows every clock cell directly above a sink that lies more than 76 ps before the latest arrival, and the cells one and two levels above those still early, as long as neither the earliest nor the latest arrival gets worse.
 
-The insertion and skew budgets follow from these levels and the kit's measured delays (next paragraphs): at SS about 316 ps from the pin to the farthest west register, with the lift step holding the clock stage's estimates within 60 ps and leaving 20 ps of the 80 ps window for the routed wires. Release 1.1.1's tree (run 22) reads 355.9 ps of insertion and 75.8 ps of core skew at SS (78.0 ps at FF), and 73.6 ps of cell skew (45.2 ps at FF), on extracted parasitics, after the ECO pass's clock step had slowed 11 buffers above the earliest registers (83.9 ps of core skew before). The insertion is over the limit on the 30 registers of three leaves that their branch reaches through a repeater and 60 to 95 um of wire; the clock stage's estimates put them at 344.2 ps, and the routed wires added 11.7 ps. Release 1.1's tree (run 21) read 342.6 ps of insertion and 68.9 ps of core skew at SS. Release 1.0.1's tree (run 16) reads 326.0 ps, 71.2 and 53.3 ps core, and 71.5 and 53.3 ps cell.
+The insertion and skew budgets follow from these levels and the kit's measured delays (next paragraphs): at SS about 316 ps from the pin to the farthest west register, with the lift step holding the clock stage's estimates within 60 ps and leaving 20 ps of the 80 ps window for the routed wires. Release 1.1.2's tree (run 23) reads 321.0 ps of insertion and 59.2 ps of core skew at SS (57.0 ps at FF), and 70.7 ps of cell skew (42.8 ps at FF), on extracted parasitics; the ECO pass's clock step made no swap. The clock stage's estimates put its latest sink at 332.4 ps. Release 1.1.1's tree (run 22) read 355.9 ps of insertion, over the limit on the 30 registers of three leaves that their branch reached through a repeater and 60 to 95 um of wire, and 75.8 ps of core skew at SS (78.0 ps at FF). Release 1.1's tree (run 21) read 342.6 ps of insertion and 68.9 ps of core skew at SS. Release 1.0.1's tree (run 16) reads 326.0 ps, 71.2 and 53.3 ps core, and 71.5 and 53.3 ps cell.
 
-The banks. The memories' target is 20 ps ahead of the registers' so that their 50 ps input hold and their read path have room. On release 1.1.1's block (run 22) the memories' clock pins see 296.7 to 304.7 ps at SS against a register median of 302.8 ps, so they lie from 6.1 ps ahead of it to 1.9 ps after it, and 202.5 to 213.4 ps at FF against 213.8 ps (run 14: 253.6 to 295.6 ps at SS against 289.4 ps). The tree does not hold each bank ahead of the flops that drive it: in run 14 bank 5's clock arrived at 195.9 ps at FF, 37 ps after the RX writer's registers that drive its write data. The memories' 50 ps input hold is met by the write-data logic's own delay and by the hold buffers that the flow's hold repairs put where needed, and it is checked at every corner with the rest of hold timing; bank 5's write data was run 14's worst hold path at FF (+8.0 ps; run 13: +1.1 ps).
+The banks. The memories' target is 20 ps ahead of the registers' so that their 50 ps input hold and their read path have room. On release 1.1.2's block (run 23) the memories' clock pins see 269.8 to 308.5 ps at SS against a register median of 291.5 ps, so they lie from 21.7 ps ahead of it to 17.0 ps after it, and 184.0 to 212.3 ps at FF against 201.9 ps (run 14: 253.6 to 295.6 ps at SS against 289.4 ps). The tree does not hold each bank ahead of the flops that drive it: in run 14 bank 5's clock arrived at 195.9 ps at FF, 37 ps after the RX writer's registers that drive its write data. The memories' 50 ps input hold is met by the write-data logic's own delay and by the hold buffers that the flow's hold repairs put where needed, and it is checked at every corner with the rest of hold timing; bank 5's write data was run 14's worst hold path at FF (+8.0 ps; run 13: +1.1 ps).
 
 The double-width trunk cannot be drawn with this kit, because every routing layer's width table goes from the minimum width straight to five times it, and junctions on a double-width wire break the rectangle-only rule. The trunk nets keep double spacing at the minimum width.
 

@@ -6,12 +6,22 @@ sar_slice,bench_behind_moved_cycles,88
 sar_slice,bench_cells_after_short_reset,35
 sar_slice,bench_cells_out,4466
 sar_slice,bench_closing_cells,1
+sar_slice,bench_config_order_cases,112
+sar_slice,bench_config_order_cells,7292
+sar_slice,bench_config_order_packets,1008
+sar_slice,bench_config_order_response_after_release_most,37
+sar_slice,bench_config_order_responses_while_held,0
 sar_slice,bench_configuration_cuts,3
 sar_slice,bench_cycles,19696
 sar_slice,bench_discard_bit_clear_cells,62
 sar_slice,bench_discarded_whole,7
 sar_slice,bench_errors,0
 sar_slice,bench_expired_packet_cycles,2009
+sar_slice,bench_idle_intake_cells,628
+sar_slice,bench_idle_intake_extra_cycles,0
+sar_slice,bench_idle_intake_longest_beats,32
+sar_slice,bench_idle_intake_packets,124
+sar_slice,bench_idle_intake_worst_cycles,31
 sar_slice,bench_moved_packet_cycles,8
 sar_slice,bench_no_slot_drops,9
 sar_slice,bench_packets_delivered,146
@@ -53,19 +63,19 @@ sar_slice,bench_tx_vector_cells,205
 sar_slice,bench_tx_vector_packets,11
 sar_slice,bench_window_cycles,15001
 sar_slice,bench_xoff_busy,1
-sar_slice,cell_area_um2,14504.8
+sar_slice,cell_area_um2,14425.6
 sar_slice,core_area_um2,45771.1
 sar_slice,die_area_um2,46818
 sar_slice,excepted_endpoints,1340
 sar_slice,exceptions,8
-sar_slice,hold_slack_ns,0.003033
+sar_slice,hold_slack_ns,0.00698
 sar_slice,max_delays_ns,0.9
 sar_slice,period_ns,0.943
-sar_slice,power_mw,119.363
-sar_slice,setup_slack_ns,0.005067
-sar_slice,synth_cells,70167
+sar_slice,power_mw,118.518
+sar_slice,setup_slack_ns,0.007088
+sar_slice,synth_cells,70091
 sar_slice,timed_endpoints,84616
-sar_slice,wire_length_um,856502
+sar_slice,wire_length_um,842468
 sar_slice_eco,bench_admission_drops,50
 sar_slice_eco,bench_beats_taken_after_stray,4
 sar_slice_eco,bench_beats_taken_while_held,4
