@@ -231,3 +231,12 @@ Each row is a run that decided something. WNS and TNS are setup at SS in func mo
      - 0
      - 0
      - 26,443 (58.4%)
+   * - `23 <r23_release_1_1_2.rst>`_
+     - fed72f4
+     - release 1.1.2 by the whole flow from an empty folder, with the packet input's repair that holds a configuration packet until the segmenter's input register is empty, the ECO pass's second hold step, and the sign-off with --record: SIGNOFF PASS (29 passed), every own check passes, core insertion 321.0 ps at SS (skew 59.2 ps); a clock-stage trial that pulled late branches made the latest sink later and was not kept
+     - +7.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 26,364 (58.2%)
