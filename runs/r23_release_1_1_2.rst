@@ -32,6 +32,7 @@ On the repaired RTL all 112 cases pass, no response leaves while plane 2 is held
 cycles after its release (``bench_config_order_response_after_release_most``). Every other figure of the bench run
 is unchanged: TX rate 1.0000, RX rate 0.9999, idle_intake's 124 packets of up to 32 beats with no extra cycle, and
 xoff_plane_move's first packets at 8, 1033 and 8 core cycles with rate 1.0 in each case.
+
 The clock stage and the insertion limit
 ---------------------------------------
 
@@ -67,8 +68,9 @@ placed database:
      - +3.26, +7.94 ps
 
 The pull step made the latest sink 6 ps later. It moved nine leaves of 335 to 340 ps onto two sixth-level nets
-(``clknet_6_20_0`` and ``clknet_6_21_0``), whose added load delayed their other sinks, and it left the latest
-sink, which no net within reach could bring 3 ps earlier, where it was. The step was not kept, and run 23 was built
+(``clknet_6_20_0`` and ``clknet_6_21_0``), and it left the latest sink (341.9 ps) where it was, since no net within
+reach could bring it 3 ps earlier. The added load on the two nets is the likely cause of the later sinks after the
+lift; it was not measured. The step was not kept, and run 23 was built
 with the committed clock stage, whose latest sink on estimates (332.4 ps) lies 11.8 ps under run 22's.
 
 Stages
