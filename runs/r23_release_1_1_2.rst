@@ -40,7 +40,8 @@ Release 1.1.1 missed the specification's 350 ps core insertion at SS by 5.9 ps, 
 branch wire that the clock stage's estimates had already put latest (344.2 ps). Because the lift step takes its
 floor from the latest sink, a few late leaves also delay every branch that it lifts. Before this run's clock stage
 a trial added a step that pulls late branches under a ceiling ahead of the lift (``pull_late_branches``, kept as
-``runs/r23_trials/pull_late_branches.patch``): a branch whose latest sink read over 332 ps on estimates moved to the
+``runs/r23_trials/pull_late_branches.patch``, which applies to ``flow/`` at commit 04748fd and is not part of the
+build or of CI): a branch whose latest sink read over 332 ps on estimates moved to the
 tree net within 60 um that brought that sink nearest 322 ps. Both clock stages ran side by side from run 23's
 placed database:
 
